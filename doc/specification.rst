@@ -1,0 +1,440 @@
+Alshain-MARG specification
+==========================
+
+Alshain-MARG is the marginalization and prior-update unit of the visual-
+inertial odometry chip. The estimator keeps a sliding window of 96 states.
+When it drops the oldest keyframe, or a batch of landmarks, it sends us
+the Hessian and gradient of the window together with the states being
+dropped. We eliminate up to 15 dropped states by Schur complement and
+return the prior on the 96 kept states. The block is one flat hardened
+level, ``marg``, in ASAP7 at 900 MHz, with eight SRAM macros and about
+52,000 standard cells. Ports, packets and registers are in
+*Alshain-MARG interface*.
+
+Algorithm
+---------
+
+A job carries the kept block ``H_kk`` (96 x 96, symmetric, lower triangle
+sent), the kept gradient ``b`` (96), the dropped block ``H_dd`` (m x m),
+the dropped gradient ``y`` (m) and the coupling rows ``C`` (m x 96, row
+``j`` is the coupling of dropped state ``j`` with every kept state). The
+prior is
+
+.. math::
+
+   H' = H_{kk} - C^T H_{dd}^{-1} C, \qquad b' = b - C^T H_{dd}^{-1} y
+
+We compute it by right-looking LDLT of the dropped block without row
+exchanges. Step ``j`` takes the current pivot ``d = H_dd[j][j]``, forms its
+reciprocal ``r_j`` and eliminates dropped state ``j`` from everything that
+is still to come. All arithmetic is the FMA below, and a product ``x*y``
+is ``fma(x, y, -0.0)``, which gives the rounded product with its own sign.
+With ``n_j = -r_j`` the job runs in two phases.
+
+FACTOR, for ``j = 0 .. m-1`` in order:
+
+#. If ``d`` is not a valid pivot, skip the whole step.
+#. ``x0 = seed(d)``, ``e = fma(-d, x0, 1.0)``, ``r_j = fma(x0, e, x0)``.
+#. ``w_i = fma(n_j, H_dd[i][j], -0.0)`` for dropped ``i`` with ``j < i < m``.
+#. ``H_dd[i][t] = fma(H_dd[i][j], w_t, H_dd[i][t])`` for ``j < t <= i < m``.
+#. ``C[i][k] = fma(C[j][k], w_i, C[i][k])`` for ``j < i < m`` and every
+   kept ``k``.
+#. ``y[i] = fma(y[j], w_i, y[i])`` for ``j < i < m``.
+
+Each element receives exactly one FMA per step, from operands that are
+final for the step before, so the order of the elements within a step
+does not change any result. After FACTOR, row ``C[j]`` and ``y[j]`` are
+final for every ``j``.
+
+UPDATE, one rank-1 pass for each valid step ``j`` in ascending order:
+
+* ``v[t] = fma(n_j, C[j][t], -0.0)`` for ``t = 0 .. 95`` and
+  ``g = fma(n_j, y[j], -0.0)``.
+* ``H[i][t] = fma(C[j][i], v[t], H[i][t])`` for every stored position of
+  the triangle, padding included.
+* ``b[i] = fma(C[j][i], g, b[i])`` for ``i = 0 .. 95``.
+
+A pivot is valid when it is a positive normal number below 2^126, that is
+sign 0 and a biased exponent from 1 to 252. Its reciprocal is then normal
+too. Zero, negative, subnormal, too large (2^126 and above), infinite and
+NaN pivots are invalid. An invalid pivot's step applies no FACTOR update
+and runs no pass, so an infinite coupling value cannot meet a zero
+reciprocal and make a NaN. The status beat reports the index of the first
+invalid pivot and the set of steps applied. The job still completes, so
+the solver always receives a packet.
+
+Positions above the diagonal in the 4 x 4 diagonal blocks are computed by
+the lanes like any other position, but their input values are never used
+and the output packer sends them as +0.0. They cannot be mirrored from
+the lower triangle instead, because a padding position and its mirror
+round differently (review finding R2).
+
+Arithmetic
+----------
+
+Arithmetic is IEEE 754 binary32 with one rounding per FMA, round to
+nearest, ties to even, and these departures, which keep the datapath
+small:
+
+* An input with a zero exponent field (zero or subnormal) is read as a
+  zero of its own sign.
+* Any NaN result is the quiet NaN ``0x7FC00000``.
+* A finite nonzero result is rounded to 24 significant bits with an
+  unbounded exponent. If the rounded magnitude is below 2^-126 it is
+  flushed to a zero with the sign of the exact result. A value that rounds
+  up to 2^-126 stays normal. A rounded magnitude of 2^128 or more gives an
+  infinity.
+* An exact zero result takes IEEE's sign for round to nearest: two zeros
+  of the same sign keep it, and any other exact zero is +0.
+* No exception flags are produced.
+
+The reciprocal seed is a piecewise-linear table of 64 segments. For a
+valid pivot ``d`` with fraction ``f = d[22:0]`` and biased exponent ``E``,
+let ``idx = f[22:17]`` and ``t = f[16:9]``. The table entries are the
+values of ``2/M - 1`` at the segment starts, in units of 2^-14:
+
+.. math::
+
+   A(i) = \left\lfloor \frac{2^{15}(64 - i) + (64 + i)}{2(64 + i)} \right\rfloor ,
+   \qquad B(i) = A(i) - A(i + 1)
+
+for ``i = 0 .. 64`` and ``0 .. 63``. The seed fraction is
+``s = min(A(idx) - floor(B(idx) * t / 256), 16383)``. For ``f = 0`` the
+seed is the exact reciprocal, exponent field ``254 - E`` and fraction 0.
+Otherwise its exponent field is ``253 - E`` and its fraction ``s`` shifted
+up by 9 bits. Over all 2^14 values of ``(idx, t)`` the seed is within
+2^-12.68 of ``1/d``, so it carries at least 12 bits. One Newton step on
+the pivot's FMA brings ``r`` within about one unit in the last place of
+``1/d``. Because ``r`` is not correctly rounded, the reference model
+defines it bit for bit and the RTL matches the model on every output
+word.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - Macro
+     - Kit cell
+     - Count
+     - Contents
+   * - HB0 to HB4
+     - fakeram_256x128
+     - 5
+     - kept triangle, 1,200 words, 240 rows a bank
+   * - DB0, DB1
+     - fakeram_256x128
+     - 2
+     - dropped block (36 words), coupling rows (24 m words) and dropped
+       gradient (4 words)
+   * - GR
+     - fakeregfile_64x64 (one read and one write port)
+     - 1
+     - kept gradient, 48 words of two values
+
+Triangle word ``w`` (the address of *Alshain-MARG interface*, section
+"Load packet") lives in bank ``w mod 5`` at row ``w div 5``. Consecutive
+words therefore rotate through the five banks, and a read and a write
+that are ``L`` cycles apart meet different banks whenever ``L`` is not a
+multiple of five. GR word ``p`` holds ``b[2p]`` in its low half and
+``b[2p+1]`` in its high half.
+
+The pivot unit owns DB0 and DB1. The row of each dropped-block word,
+dropped-gradient beat and coupling word is listed in the pivot unit's
+source.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Unit
+     - Clock
+     - Contents
+   * - Front end
+     - core_clk
+     - input skid buffer and packet parser, output packer and skid buffer,
+       triangular address generator
+   * - Pivot unit
+     - core_clk
+     - one FMA, reciprocal seed, FACTOR sequencer, DB storage, ``v`` and
+       ``g`` preparation for UPDATE
+   * - Update array
+     - core_clk
+     - ``LANES`` FMA lanes (4 in the hardened block, 2 also legal),
+       operand FIFOs, pass sequencer
+   * - Bank interface
+     - core_clk
+     - five-way bank select, read mux and read register, channel write
+       registers, hazard tracker, GR ports
+   * - Sequencer
+     - both
+     - APB registers, job control, clock-domain crossings, done
+       interrupt, memory BIST
+
+Three lanes are not allowed, because a three-lane pass would take as long
+as a two-lane one. Only control and valid flip-flops are reset. Datapath
+registers have no reset, which keeps a gate out of every FMA stage.
+
+Update pipeline and the L rule
+------------------------------
+
+In UPDATE the lanes visit the triangle words in address order, one word a
+cycle with four lanes. Within column block ``k`` the row scalar
+``C[j][i]`` changes every cycle and the vector ``v[4k .. 4k+3]`` stays
+fixed, so the lanes need one coupling word every fourth cycle and one
+``v`` word a block. The pivot unit prepares them on its own FMA and
+streams them into two FIFOs in the update array ahead of use. After the
+1,200 triangle words, each pass has a gradient tail of 48 GR words on
+lanes 0 and 1.
+
+The read-to-write-back distance ``L`` of a Hessian word is counted from
+the edge at which its bank samples the read to the edge at which it
+samples the write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Step
+     - Cycles
+     - Ends at
+   * - macro read and read mux
+     - 1
+     - the read register, which is the FMA's input rank
+   * - FMA
+     - S
+     - the FMA result register
+   * - write-back wire
+     - 1
+     - the channel write register at the foot of the bank's channel,
+       driven directly by the last FMA stage over up to 140 um
+   * - macro write
+     - 1
+     - the macro samples the write
+
+So ``L = S + 3`` with four lanes. With two lanes the second half of a
+word enters the FMA a cycle after the first, so ``L = S + 4``. ``L`` must
+be at most 9, never a multiple of five, and odd with two lanes, because
+two-lane reads issue only on even cycles. We use ``S = 6`` with four lanes
+and ``S = 5`` with two, so ``L = 9`` in both builds. With ``L = 9`` the
+write in any cycle goes to bank ``(w + 1) mod 5`` while the read goes to
+bank ``w mod 5``, so a pass never stalls. A word is read again only in
+the next pass, at least 1,248 cycles later.
+
+``pass_cycles`` counts one pass from the cycle of its first Hessian read
+to the cycle in which its last Hessian write-back is sampled, both
+counted. With four lanes that is ``1,200 + L = 1,209`` cycles, within the
+bound of 1,216 (1,200 plus fill). With two lanes it is 2,409, within
+2,416. The power-virus run prints the largest pass of its job as
+``FIGURE pass_cycles N``, read from ``PERF_PASS``.
+
+Writes follow a fixed schedule and never stall. The hazard tracker
+stalls a read that would meet a write on the same bank in the same cycle
+or that names a word still in the write-back pipeline. That can happen
+only at phase edges and under output back-pressure during UNLOAD. The
+update array asserts that UPDATE never stalls, and the testbench runs
+that assertion at both lane counts (review finding R1).
+
+Job timing
+----------
+
+For ``m = 15`` a job takes about 1,625 cycles of LOAD, 11,000 of FACTOR
+(about 10,900 FMAs on one unit), 15 passes of 1,248 cycles and 1,225
+cycles of UNLOAD, about 37 us in all. The phases do not overlap, so no
+single-port macro is shared by two units in one cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Clock
+     - Period
+     - Notes
+   * - core_clk
+     - 1.111 ns
+     - setup at SS 0.63 V 100 C, hold at SS and FF
+   * - apb_clk
+     - 10 ns
+     - asynchronous to core_clk
+   * - both, in shift
+     - 10 ns
+     - each from its own port
+
+Uncertainty is 33 ps for setup and 8 ps for hold in both modes, with 5%
+on-chip variation on cells and nets and 10% on the macros, whose timing
+view is typical only. The modes are ``func`` and ``shift``. In ``shift``
+``scan_en`` and ``test_mode`` are 1 by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Interface
+     - Edge
+     - Budget, each way
+     - Driver and load
+   * - load stream ``s_axis_*``
+     - west
+     - 500 ps on core_clk
+     - BUFx2, 4 fF
+   * - prior stream ``m_axis_*``
+     - east
+     - 555 ps on core_clk
+     - BUFx2, 15 fF (across a channel)
+   * - APB and ``irq_done``
+     - south
+     - 4.0 ns on apb_clk
+     - BUFx2, 10 fF
+   * - test ``scan_*``
+     - south
+     - 2.0 ns
+     - BUFx2, 10 fF
+   * - resets
+     - south
+     - bounded by set_max_delay
+     -
+
+Budgets count from the mean clock arrival at the port registers. Every
+crossing between the clocks is bounded by a maximum delay of at most
+1.0 ns with no hold check.
+
+Reset is synchronous, because ASAP7 scan flip-flops have no asynchronous
+reset. ``core_rst_n`` and ``apb_rst_n`` are asynchronous inputs, each
+synchronized in its own domain by two flip-flops, and both clocks run
+during any reset. The clock-gate wrapper ORs its domain's synchronized
+reset into the enable, so a gated register still sees the reset (review
+finding R4). While a domain is in reset its ports accept nothing:
+``s_axis_tready`` and ``m_axis_tvalid`` are low for the core, and APB
+accesses to core registers end with ``PSLVERR``. What each reset does
+alone, and what the other domain sees, is given in *Alshain-MARG
+interface*, section "Resets".
+
+Each reset must be held for at least 8 apb_clk cycles (80 ns, 72
+core_clk cycles). The longest thing a reset must clear is a register
+handshake in flight: the APB side needs two cycles to see a core reset
+through its synchronizer and up to five more to finish the handshake that
+the core side answers with the error bit (review finding R5). The core
+pipelines need at most 12 core cycles.
+
+Register traffic between the domains uses a four-phase request and
+acknowledge with held data. The core-side acknowledge, held data and
+error bit are not cleared by a core reset while a request is pending, and
+a request that meets a core reset is answered with the error bit, so
+``PSLVERR`` and the data come from the same qualified capture. The done
+event also uses a four-phase handshake, the receiving side acts only on a
+rising request, and events are masked while either side's synchronized
+reset is seen, so a reset of one domain alone never raises ``irq_done``
+(review finding R3).
+
+Full scan uses 16 chains on core_clk and one on apb_clk, so no chain
+mixes clocks. Plain flip-flops are swapped for SDFH cells after floorplan
+and stitched by placement after global placement. No chain ends on a
+synchronizer's first stage. ``test_mode`` blocks every macro write and
+chip enable. Clock gates are ICG cells behind a wrapper, one for each
+lane, the pivot datapath, the BIST engine and each stream buffer, with
+their test enable on ``scan_en``. Each SRAM wrapper also gates its
+macro's clock with the macro's chip enable, because the kit's abstract
+charges clock-pin energy on every edge.
+
+Main sizes and margins
+----------------------
+
+*FMA stage budget.* Of the 1,111 ps period, 33 ps go to uncertainty, up
+to 80 ps to skew, about 55 ps to on-chip variation and about 90 ps to the
+flip-flop's clock-to-output and setup at SS. About 0.83 ns of logic is
+left for each of the six FMA stages (review finding R10). That is why
+datapath registers carry no reset gate.
+
+*Bank read path.* The macro's clock-to-output is 218 ps, or 240 ps with
+the 10% derate of a typical-only view. Up to 80 um of wire and the
+five-way read mux follow, ending in the read register, which leaves
+several hundred picoseconds. The macros' 50 ps input hold is met by the
+latency of their clock branches and not by chains of hold buffers.
+
+*Die.* The macros take 10,065 um2 (seven of 16.72 x 84 um and one of
+8.36 x 28 um). With standard cells of 6,600 to 8,000 um2 including scan,
+52% utilization over the core less the 900 um2 keep-out needs 32,950 to
+35,640 um2 of core, a die of about 207 x 159 to 216 x 166 um at aspect
+1.3. The outline is fixed from the measured cell area at RTL freeze.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of aspect 1.3, wide side horizontal. The five HB
+macros stand along the north edge from the west corner in MY and R0
+pairs, pin edge to pin edge, with a channel of about 14 um in each pair
+and 4 um between backs. HB4 faces its own channel to the east, and the
+row is about 134 um long. Their pins are at the low end of the pin edge,
+nearest the logic, and each bank's write register sits at the foot of
+its channel. DB0 and DB1, which see about one access in four cycles,
+stand upright against the east edge just below the keep-out, both in R0
+with a channel between them, so DB1's pins face DB0's back and DB0's
+pins face the pivot unit (review finding R9). GR sits under the HB row
+between the HB2/HB3 and HB4 channels with its pin edge toward the lanes.
+The bank interface and update array sit under HB2 to HB4, where the read
+buses, the write-back bus and the lanes meet. The pivot unit sits between
+the HB row and the DB pair. The load stream pins are on the west edge
+below HB0, the prior stream pins on the east edge below the DB pair, and
+the rest on the south edge. Rows under 14 um beside a macro are blocked,
+since they would get no tap.
+
+A 30 x 30 um keep-out in the northeast corner is reserved for the SoC's
+process and thermal monitor. It has a placement blockage, routing
+blockages on M1 to M9 and no power grid. Signals route on M1 to M7, and
+M8 and M9 carry only power.
+
+The core_clk tree is built from a root between a VDD and a VSS bump site.
+The macros' clock pins are taken off the tree builder's macro tree and
+hung on the register tree, with their latency planned for the macros'
+50 ps input hold. Clock wires are estimated on the layer they use. The
+clock cells are placed from the drop map. Skew across every core_clk
+sink, macros and clock gates included, must be at most 80 ps.
+
+Power grid and bump map
+-----------------------
+
+The grid has M1 and M2 rails, M5, M6 and M7 straps over cells and macros
+(the macros' M4 pins joined by M4 to M5 vias), and wide M8 and M9 straps
+run as near-solid meshes of alternating VDD and VSS. Bump sites lie on
+the SoC's 50 um grid, VDD and VSS in a checkerboard that continues past
+the die edges. The grid is anchored so that one site sits at the centre
+of the keep-out. That site is a VDD site, carries the monitor's supply
+and feeds nothing. Every other site feeds its rail through the block's
+M9 straps under the part of its 16 um pad that lies inside the die, so
+sites on the die edge feed too (review finding R7). On a 216 x 166 um die
+the site columns are at x = 1, 51, 101, 151 and 201 um and the rows at
+y = 1, 51, 101 and 151 um, which gives nine VDD and ten VSS feeds. The
+source points are fixed with the outline at RTL freeze.
+
+The static-drop limit is 3% per rail at 1.25 times power-virus power.
+Static drop is linear in current, so sign-off holds 2.4% at the
+workload's own power, and the 2% limit at clock buffers and clock gates
+becomes 1.6%. A 256x128 macro draws 5 mW at one access per cycle. The
+power virus makes a read and a write every cycle across the five HB
+banks, 0.4 accesses a bank, so each 256x128 macro is charged 2.0 mW and
+GR 2 mW, on top of its Liberty power. The power-virus activity is taken
+over the update passes only, where every lane issues every cycle, and
+not averaged over the whole job, whose other phases would dilute it to
+about half. The dense zone under HB2 to HB4 and the missing VDD site
+above the DB pair are the hot spots to watch (review finding R8).
+
+Power virus
+-----------
+
+The power-virus run is a full keyframe job (``m = 15``) with every pass
+running. Its dropped block is a random positive-definite matrix, and its
+couplings, kept block and gradients have random signs and mantissas with
+the widest exponent spread that keeps every intermediate value finite,
+so that every pass runs and every word keeps toggling (review finding
+R6). The run fails if any pass is skipped or any output value is not
+finite. It prints ``pass_cycles``, the non-finite fraction of the output
+and the start and end of the update phase, which bound the activity
+window for power and IR.
