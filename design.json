@@ -38,7 +38,7 @@
     "plusargs": ["+test=keyframe"]
   },
   "spec": "doc/specification.rst",
-  "model": "model/marg_model.py",
+  "model": "model/marg_model",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
