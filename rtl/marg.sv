@@ -148,7 +148,10 @@ module marg #(
   logic [7:0]   bist_fail;
 
   // sequencer: APB, job control, crossings, interrupt, BIST
-  marg_sequencer u_sequencer (
+  marg_sequencer #(
+    .LANES(LANES),
+    .STAGES(LANES == 4 ? 6 : 5)
+  ) u_sequencer (
     .core_clk(core_clk),
     .apb_clk(apb_clk),
     .core_rst_n(core_rst_n),
