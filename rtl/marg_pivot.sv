@@ -901,7 +901,13 @@ module marg_pivot (
     if (ld_accept) begin
       result_word <= ld_data;
     end else if (result_valid && result_tag.kind == TAG_LANE) begin
-      result_word[32*result_tag.lane +: 32] <= result;
+      // Constant part-selects: a variable one becomes a shifted mask that
+      // Yosys writes as a 32-bit constant, which clears the upper lanes.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (result_tag.lane == 2'(lane)) begin
+          result_word[32*lane +: 32] <= result;
+        end
+      end
     end
 
     if (result_valid) begin

@@ -23,7 +23,7 @@ module marg_recip_seed (
   logic [8:0]  slope_table [64];
 
   for (genvar i = 0; i < 64; i++) begin : g_table
-    localparam int BASE = 256 * anchor(i) + 255 - 511 * 256 - 1024 - 4096 - 16384 - 65536;
+    localparam int BASE = 256 * anchor(i) + 255 - 511 * 256 - (1 << 10) - (1 << 12) - (1 << 14) - (1 << 16);
     localparam int SLOPE = anchor(i) - anchor(i + 1);
 
     assign base_table[i] = 23'(BASE);
@@ -45,7 +45,7 @@ module marg_recip_seed (
   assign recoder_input = {step, 1'b0};
   assign row[0] = base_table[index];
 
-  // Rows of minus the slope times the low seven bits of the step
+  // Radix-4 digits of the step read as a signed byte
   for (genvar i = 0; i < 4; i++) begin : g_digit
     logic [2:0] triplet;
     logic       pick_single;
@@ -75,8 +75,10 @@ module marg_recip_seed (
   logic [22:0] level1 [4];
   logic [22:0] level2 [2];
   logic [22:0] level3 [2];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] total;
   logic [22:0] total_plus_one;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   marg_fma_csa #(.WIDTH(23)) u_level1_0 (.x(row[0]), .y(row[1]), .z(row[2]), .sum(level1[0]), .carry(level1[1]));
   marg_fma_csa #(.WIDTH(23)) u_level1_1 (.x(row[3]), .y(row[4]), .z(row[5]), .sum(level1[2]), .carry(level1[3]));
