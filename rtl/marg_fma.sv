@@ -142,15 +142,9 @@ module marg_fma #(
   assign shift_raw = 11'({3'b000, a[30:23]} + {3'b000, b[30:23]} - {3'b000, c[30:23]} - 11'd100);
   assign addend_first = product_zero | (!c_zero && shift_raw < 0);
 
-  always_comb begin
-    if (addend_first || shift_raw < 0) begin
-      rank1_next.align_shift = 7'd0;
-    end else if (shift_raw > 11'sd97) begin
-      rank1_next.align_shift = 7'd97;
-    end else begin
-      rank1_next.align_shift = shift_raw[6:0];
-    end
-  end
+  // Continuous assignments throughout, because Icarus rejects a struct
+  // member driven from a procedure while other members are assigned.
+  assign rank1_next.align_shift = (addend_first || shift_raw < 0) ? 7'd0 : (shift_raw > 11'sd97) ? 7'd97 : shift_raw[6:0];
 
   assign rank1_next.addend = c_zero ? 24'd0 : {1'b1, c[22:0]};
 
@@ -224,15 +218,7 @@ module marg_fma #(
 
   assign negative = total[75];
 
-  always_comb begin
-    if (negative) begin
-      rank3_next.magnitude = ~total[74:0];
-    end else if (rank2.increment) begin
-      rank3_next.magnitude = total_plus_one[74:0];
-    end else begin
-      rank3_next.magnitude = total[74:0];
-    end
-  end
+  assign rank3_next.magnitude = negative ? ~total[74:0] : rank2.increment ? total_plus_one[74:0] : total[74:0];
 
   assign rank3_next.addend_sticky = rank2.addend_sticky;
   assign rank3_next.exponent = rank2.exponent;
