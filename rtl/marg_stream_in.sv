@@ -82,6 +82,7 @@ module marg_stream_in
   logic         take_load;
   logic         take_drain;
   logic         finish;
+  logic         packet_open;
 
   assign pin_valid = (pin_fresh & pin_tvalid) | pin_held;
 
@@ -162,9 +163,11 @@ module marg_stream_in
     endcase
   end
 
-  // parser moves
+  // Parser moves. No header is taken in the cycle of the previous header's
+  // pulse, because a header with tlast leaves the parser idle while a
+  // registered job_accept is still high for that cycle.
   assign out_free = ~ld_valid | ld_ready;
-  assign take_header = (mode == MODE_IDLE) & head_valid & job_accept;
+  assign take_header = (mode == MODE_IDLE) & head_valid & job_accept & ~hdr_valid & ~hdr_error;
   assign take_load = (mode == MODE_LOAD) & head_valid & out_free;
   assign take_drain = (mode == MODE_DRAIN) & head_valid;
   assign pop = take_header | take_load | take_drain;
@@ -199,20 +202,25 @@ module marg_stream_in
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= MODE_IDLE;
-      job_open <= 1'b0;
+      packet_open <= 1'b0;
       hdr_valid <= 1'b0;
       hdr_error <= 1'b0;
       frame_error <= 1'b0;
       pkt_end <= 1'b0;
     end else begin
       mode <= mode_next;
-      job_open <= (mode_next != MODE_IDLE);
+      packet_open <= (mode_next != MODE_IDLE);
       hdr_valid <= take_header & header_ok;
       hdr_error <= take_header & ~header_ok;
       frame_error <= (take_header & head_last & header_ok) | (take_load & (head_last ^ final_beat));
       pkt_end <= (take_header & head_last) | (take_load & head_last & ~final_beat) | (take_drain & head_last) | finish;
     end
   end
+
+  // job_open rises in the cycle the header is taken, a cycle ahead of
+  // hdr_valid and hdr_error, so that a BIST request arbitrated in that same
+  // cycle already sees the job and is refused.
+  assign job_open = packet_open | take_header;
 
   // header fields, held
   always_ff @(posedge clk) begin

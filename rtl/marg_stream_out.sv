@@ -118,6 +118,8 @@ module marg_stream_out (
         m_axis_tlast <= ~data_ready & status_ready;
       end
       st_taken <= restart;
+      // st_valid is still high in the cycle of st_taken, so the status beat
+      // is marked as sent until st_valid falls.
       status_sent <= st_valid & (status_sent | load_status);
     end
   end
@@ -148,8 +150,10 @@ module marg_stream_out (
 
   assign lane_clear = in_gradient ? 4'd0 : tri_pad;
 
-  // output buffer clock gate
-  assign buffer_enable = push | (out_free & (data_ready | st_valid));
+  // Output buffer clock gate. m_axis_tready is kept out of the enable,
+  // because the gate's latch closes earlier than the registers behind it.
+  // The output registers hold through their own load enable instead.
+  assign buffer_enable = push | data_ready | st_valid;
 
   marg_icg u_buffer_icg (
     .clk(clk),
