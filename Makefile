@@ -24,5 +24,6 @@ bench-signoff:
 
 -include flow/flow.mk
 -include tests/bench.mk
+-include scripts/ownchecks.mk
 
 ci: model-test unit-test bench-signoff

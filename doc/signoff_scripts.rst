@@ -1,0 +1,297 @@
+Alshain-MARG own sign-off scripts
+=================================
+
+The ``signoff`` command judges function, timing, layout and the decks, but
+a few of our targets lie outside it: the scan chains, unknown values after
+reset, utilization over the core less the keep-out, the SLVT share, skew
+across every core_clk sink, and the supply drop at the clock cells. Each is
+measured by a short script in ``scripts/`` on the routed database, and
+``make own-signoff`` runs them all. The design is signed off only when
+these pass as well as ``signoff``.
+
+Every script prints its figure and exits non-zero when the figure is over
+its limit, and also when an input is missing, empty or unreadable, or a
+tool stops. Each has been seen to fail on a bad input kept in
+``tests/cases/ownchecks/`` (see `Bad inputs`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 16 24
+
+   * - Script
+     - Figure
+     - Limit
+     - Input
+   * - ``scan_flush.py``
+     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]``
+     - no wrong bit
+     - netlist or database, chain order
+   * - ``xcheck.py``
+     - cycles with an unknown control output after reset
+     - none
+     - RTL, or a netlist
+   * - ``utilization.py``
+     - cells, taps and macros over the core less the keep-out
+     - 52% at RTL freeze
+     - database
+   * - ``slvt_share.py``
+     - SLVT standard cells, by count
+     - 28%
+     - database
+   * - ``clock_skew.py``
+     - core_clk skew over all sinks, and insertion delay
+     - 80 ps
+     - routed database, SPEF
+   * - ``clock_slew.py``
+     - slew at every clock-network pin
+     - the SDC's ``-clock_path`` limit
+     - routed database, SPEF
+   * - ``ir_clock_cells.py``
+     - worst drop and bounce at a clock buffer, inverter or gate
+     - 1.6% of 0.7 V
+     - signoff's ``ir`` folder, database
+   * - ``ir_maps.py``
+     - drop map per rail and the ten worst hot spots
+     - 2.4% of 0.7 V
+     - signoff's ``ir`` folder
+
+The 1.6% and 2.4% limits apply at the power-virus workload's own power.
+Static drop is linear in current, so they are the 2% and 3% limits at 1.25
+times that power. Both IR scripts print each figure at 1.0 and at 1.25
+times.
+
+Running
+-------
+
+``make own-signoff`` runs every check on the routed design and prints one
+line per check, then ``N passed, N failed``. The inputs are make variables
+with these defaults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Variable
+     - Default
+   * - ``OWN_DB``
+     - ``build/flow/results/asap7/marg/base/6_final.odb``
+   * - ``OWN_SPEF``
+     - ``build/flow/results/asap7/marg/base/6_final.spef``
+   * - ``OWN_CHAINS``
+     - ``build/flow/results/asap7/marg/base/scan_chains.txt``
+   * - ``OWN_IR``
+     - ``build/signoff/marg/ir``, left by a full ``signoff`` run
+   * - ``OWN_UTILIZATION_MAX``
+     - empty, so utilization is only reported
+
+Without a full sign-off run, ``make own-ir-solve`` runs ``signoff run
+signoff/marg.toml --only ir`` into ``build/signoff-ownchecks``, and
+``OWN_IR=build/signoff-ownchecks/ir`` points the IR scripts at it. Each
+check has its own target (``own-scan-flush``, ``own-xcheck``,
+``own-xcheck-netlist``, ``own-utilization``, ``own-slvt-share``,
+``own-clock-skew``, ``own-clock-slew``, ``own-ir-clock-cells``,
+``own-ir-maps``), and every script can be run by hand with ``--help``.
+The scripts that read a database run under ``openroad -python -exit``.
+Work files go to ``build/ownchecks/``.
+
+Scan flush
+----------
+
+``scan_flush.py`` shifts a pseudo-random bit stream into each of the 17
+chains with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns,
+and checks that each bit leaves ``scan_out[i]`` exactly one chain length
+later. Every SDFH stores the inverse of its scan input, so a chain with
+an odd number of flops returns the stream inverted. The script first
+walks each chain back from ``scan_out[i]`` through the flops' ``SI`` pins,
+buffers, inverters and the ``scan_en`` gates, and compares the order with
+the one that the stitching step wrote. Lengths come from the stitching
+order and the inversion parity from the walk, so a cut link, or two links
+swapped between chains, fails in both the walk and the simulation.
+
+The simulation runs in Icarus on zero-delay cell models that
+``liberty_models.py`` writes from the kit's Liberty (the pin functions and
+the ``ff`` and ``latch`` groups). The clock gate is modelled as
+``GCLK = CLK & latch(ENA | SE)`` with the latch open while ``CLK`` is low.
+The kit's own Verilog models are not used. The macros use the models in
+``tb/models``. With a database as input the netlist is written from it
+first. With the RTL's 10,457 flops a run takes about 50 s.
+
+Unknowns after reset
+--------------------
+
+``xcheck.py`` runs ``scripts/xcheck_tb.v`` in Icarus with every register
+and memory starting unknown. Both resets are held low for 80 ns, the
+shortest length allowed, and released together with all inputs idle. For
+2 us after the release the bench samples ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``, ``apb_pslverr``,
+``irq_done`` and ``scan_out`` at every core_clk edge, and any X or Z
+fails. Three APB reads (``ID``, ``STATUS`` and an unmapped address) fall
+in that window, so the APB handshake and the cross to the core domain are
+exercised too.
+
+Icarus 13 rejects a packed struct whose members are driven both by
+``assign`` and from ``always_comb``, which the FMA does. So the RTL is
+first elaborated by Yosys (``read_slang``, ``proc``, no optimisation) into
+plain Verilog, which keeps every register's unknown start. Note that
+``if`` and ``case`` then become multiplexers, which pass an unknown select
+on as X where RTL simulation would take one branch, so this run errs
+towards reporting an unknown. The clock gate uses the kit's Verilog model.
+With ``--netlist`` the same bench runs on a gate netlist with the Liberty
+models above.
+
+Utilization and SLVT share
+--------------------------
+
+``utilization.py`` adds the area of the standard cells, taps and macros,
+leaves out fill and decap, and divides by the core area less the area of
+the keep-out. The keep-out is found as the one placement blockage that
+reaches the die's northeast corner, and it must measure 30 x 30 um. The
+script uses its whole 900 um2, as the specification does, and also prints
+the part that lies inside the core. The 52% limit holds at RTL freeze, so
+on later databases the figure is reported and ``--max`` makes it a check.
+
+``slvt_share.py`` counts standard cells whose master ends in ``_SL``
+against all standard cells. Taps, fill, decap and macros are left out of
+both counts.
+
+Clock skew and slew
+-------------------
+
+``clock_skew.py`` loads one corner's Liberty (slow is SS, fast is FF, and
+the macros' typical view in both), the routed database, its SPEF and one
+mode's SDC, with propagated clocks. It walks the clock network from the
+``core_clk`` port and takes as sinks every flip-flop clock pin, every
+macro clock pin behind its wrapper's clock gate, and every clock gate's
+``CLK`` pin. Skew is the spread of the late arrivals of the rising edge
+over all sinks, with the SDC's derates applied alike to every sink, and
+the insertion delay is their range.
+``report_clock_skew`` and ``report_clock_latency`` are printed beside it
+for comparison only, since they cover register pairs and not every sink.
+Each mode and corner is one run, and ``make own-clock-skew`` runs all four.
+
+Two details need care. OpenSTA passes no rising edge through a clock gate
+whose test enable is held at 1, which shift mode does on ``scan_en``, so
+the script removes that case analysis before reading arrivals. The value
+does not move any clock edge. In shift mode ``test_mode`` holds every
+macro's clock gate shut, so macro clock pins without an arrival are
+listed and left out there. Anywhere else a sink without an arrival fails,
+as does a clock net that the SPEF does not annotate.
+
+``clock_slew.py`` first reads the mode's SDC and the constraint files it
+sources. If none sets ``set_max_transition -clock_path``, it says so and
+exits 0, and that is the only case in which it passes without timing.
+Otherwise it reads the limit for each clock, opens the same session as
+``clock_skew.py``, and checks the slew at every pin on the clock nets of
+``core_clk`` and ``apb_clk``: the tree cells' inputs and outputs and all
+sinks. Today's SDCs set no such limit.
+
+IR at the clock cells and drop maps
+-----------------------------------
+
+``signoff``'s ``ir`` check writes ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``, one row per instance supply pin with its location
+and voltage. ``ir_clock_cells.py`` finds the clock cells in the database
+by walking from the ``core_clk`` and ``apb_clk`` ports through every cell
+that is not a flip-flop or a macro, and takes the worst drop on VDD and
+the worst bounce on VSS at each of them. A clock cell missing from either
+file fails.
+
+``ir_maps.py`` draws each rail as a PNG in which every square micron is a
+block of 3 x 3 pixels coloured by its worst pin, on one scale from 0
+(blue) to 3% of 0.7 V (red), with white above and grey where no pin lies. It writes a map at the workload's power
+(``VDD_drop_1.00.png``) and one scaled to 1.25 times
+(``VDD_drop_1.25.png``), the same for VSS, and ``hot_spots.txt`` with the
+ten worst points per rail at least 5 um apart (x, y, instance, % at both
+powers). The hot spots are boxed in black on the maps.
+
+Bad inputs
+----------
+
+``make ownchecks-bad`` runs each script on a bad input and passes only
+when the script fails with the expected reason. The bad databases and
+netlists are made from ``build/flow/placed.odb`` by the scripts in
+``tests/cases/ownchecks/``, whose ``README.rst`` lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Target
+     - Bad input
+     - Expected failure
+   * - ``own-bad-scan-cut``
+     - placed netlist with the ``SI`` of chain 5's middle flop tied low
+     - chain does not shift
+   * - ``own-bad-scan-swap``
+     - placed netlist with two ``SI`` nets swapped between chains 3 and 4
+     - chains do not shift
+   * - ``own-bad-xcheck``
+     - RTL copy without the reset of the load stream's skid flag
+     - unknown ``s_axis_tready``
+   * - ``own-bad-utilization``
+     - placed database without the keep-out blockage, and a file that is
+       no database
+     - keep-out not found, unreadable database
+   * - ``own-bad-slvt-share``
+     - placed database with every second LVT or RVT cell moved to SLVT
+     - about 50%, over 28%
+   * - ``own-bad-clock-skew``
+     - SPEF that annotates one data net and no clock net
+     - clock nets unannotated
+   * - ``own-bad-clock-slew``
+     - SDC with a 1 ps clock-path limit, on placement-estimated parasitics
+     - clock pins over the limit
+   * - ``own-bad-ir-clock-cells``
+     - voltage files with one clock cell at 1.9% drop
+     - clock cell over 1.6%
+   * - ``own-bad-ir-maps``
+     - the same files, with one logic cell at 2.6% drop
+     - rail over 2.4%
+
+Status
+------
+
+No routed database exists yet, so ``make own-signoff`` has not been run.
+The checks that can run before routing were run on the RTL, on its
+synthesized netlist, and on the database of its first placement after
+placement repair, before detailed placement. Skew, clock slew and the IR
+scripts have only run on an earlier placed stand-in netlist, with
+placement-estimated parasitics or the flow's early IR solve, as tests of
+the scripts and not as results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Check
+     - Input
+     - Figure
+     - Verdict
+   * - ``scan_flush.py``
+     - placement database, with its stitching order
+     - 17 chains, 10,457 flops
+     - every chain shifts
+   * - ``xcheck.py``
+     - RTL
+     - 0 of 1,799 samples unknown
+     - pass
+   * - ``xcheck.py``
+     - synthesized netlist (no scan)
+     - 0 of 1,799 samples unknown
+     - pass
+   * - ``xcheck.py``
+     - placement database (scan stitched)
+     - 0 of 1,799 samples unknown
+     - pass
+   * - ``utilization.py``
+     - placement database
+     - 51.42%
+     - reported
+   * - ``slvt_share.py``
+     - placement database
+     - 4.21% of 73,133 cells
+     - pass
+   * - ``clock_skew.py``, ``clock_slew.py``, ``ir_clock_cells.py``, ``ir_maps.py``
+     - no routed database or sign-off IR solve yet
+     - none
+     - not run
