@@ -25,5 +25,6 @@ bench-signoff:
 -include flow/flow.mk
 -include tests/bench.mk
 -include scripts/ownchecks.mk
+-include tests/yosys_bench.mk
 
 ci: model-test unit-test bench-signoff

@@ -901,8 +901,9 @@ module marg_pivot (
     if (ld_accept) begin
       result_word <= ld_data;
     end else if (result_valid && result_tag.kind == TAG_LANE) begin
-      // Constant part-selects: a variable one becomes a shifted mask that
-      // Yosys writes as a 32-bit constant, which clears the upper lanes.
+      // Constant part-selects. Yosys writes a variable one as a part-select
+      // with a negative base, which Verilator reads from bit 0, so the
+      // flattened design would store zeros in the upper lanes.
       for (int lane = 0; lane < 4; lane++) begin
         if (result_tag.lane == 2'(lane)) begin
           result_word[32*lane +: 32] <= result;
