@@ -86,9 +86,10 @@ yet, or fails, the table says so.
        macros charged 2.0 mW for their access rate; macro clocks gated by
        chip enable; M8 and M9 near-solid meshes; the grid solved with the
        real sources at floorplan.
-     - early static IR solve of the placed design with the bump map's
-       source points (runs/); ``signoff ir`` with ``power.sources`` at
-       the first full pass
+     - early static IR solve with the bump map's source points, so far on
+       the stand-in placement only (flow 01: VDD 2.39%, VSS 2.11%);
+       ``signoff ir`` with ``power.sources`` at the first full pass, not
+       yet run
    * - R8
      - The 1.6% limit at clock cells fails at the south root, at buffers at
        the channel tops and at the west port registers' gate.
@@ -96,23 +97,25 @@ yet, or fails, the table says so.
      - As R7, plus the core_clk root between a VDD and a VSS site and
        clock cells placed from the drop map.
      - the project's clock-cell drop script over sign-off's per-pin
-       voltages (first full pass)
+       voltages at the first full pass, not yet run
    * - R9
      - Seven 84 um macros in one north row take 185 um, plus the keep-out
        215 um, which fits only a die at the top of the estimate.
      - serious
      - DB0 and DB1 stand against the east edge below the keep-out; the HB
        row is about 134 um.
-     - floorplan placed at the trial outline, and the CI floorplan check
-       (macros inside the die, orientations, no overlap)
+     - floorplan placed at the stand-in's outline (flow 01), and the CI
+       floorplan check (macros inside the die, orientations, no overlap),
+       which also failed as intended on its bad case
    * - R10
      - The FMA stage budget of 0.95 ns left out clock-to-output, setup
        and a reset gate in every stage, leaving 0.80 to 0.83 ns.
      - moderate
      - ``S = 6`` with four lanes; only control and valid flip-flops are
        reset.
-     - placed timing at SS with scan flip-flops, clock gates, OCV and
-       uncertainty (runs/)
+     - synthesis timing of each FMA rank at SS (``tests/fma``, worst
+       slack 385 ps); placed timing at SS with scan flip-flops, clock
+       gates, OCV and uncertainty on the RTL not yet run
    * - S1
      - ``m_axis_tready`` registered at the pin: the output registers
        cannot know in time whether their beat transferred, so under

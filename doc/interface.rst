@@ -312,17 +312,22 @@ Job sequence and throughput
 ---------------------------
 
 The block accepts a header only when no job is open. A job opens when its
-header is taken from the input buffer and closes when its status beat
-transfers. Meanwhile ``s_axis_tready`` stays high only while the input
-buffer (two beats) has room, so up to two beats of the next packet can be
-accepted early and wait. ``s_axis_tready`` drops every other cycle during
+header is taken from the input buffer. It closes at the first ``core_clk``
+edge after the one at which its status beat transfers. ``STATUS.PHASE``
+returns to idle at that edge, and a waiting header can be taken in the
+cycle that it starts. Meanwhile ``s_axis_tready`` stays high only while
+the input buffer (two beats) has room, so up to two beats of the next
+packet can be accepted early and wait. While the buffer holds one beat
+that cannot move on, ``s_axis_tready`` alternates high and low until a
+second beat arrives. ``s_axis_tready`` also drops every other cycle during
 the 24 kept-gradient beats, because each of them fills two register-file
-words. Apart from that, the load stream is accepted at one beat a cycle
-and the prior is sent at one beat a cycle while ``m_axis_tready`` is high.
-
-For ``m = 15`` a job takes about 1,625 cycles of loading, 11,000 cycles of
-factoring, 15 update passes of 1,248 cycles and 1,225 cycles of unloading,
-about 37 us in all.
+words. Likewise ``m_axis_tvalid`` is low for one cycle after each of the
+24 prior-gradient beats, because each of them takes two register-file
+reads, so a full prior takes 1,249 cycles. Apart from that, the load
+stream is accepted at one beat a cycle and the prior is sent at one beat
+a cycle while ``m_axis_tready`` is high.
+Phase lengths for a keyframe job are given in *Alshain-MARG
+specification*, section "Job timing".
 
 APB
 ---
@@ -330,11 +335,11 @@ APB
 The APB slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. Addresses
 are byte addresses of 32-bit registers. Registers in the APB domain answer
 without wait states. Registers in the core domain answer after a
-handshake across the clock domains, which adds about five ``apb_clk``
-cycles of wait states. An access to an address not in the table below, or
-with ``apb_paddr[1:0]`` not zero, ends with ``PSLVERR`` high, reads zero
-and writes nothing. A write to a read-only register is ignored and ends
-without an error.
+handshake across the clock domains, which adds four wait states, so such
+a transfer takes six ``apb_clk`` cycles from its setup phase. An access
+to an address not in the table below, or with ``apb_paddr[1:0]`` not
+zero, ends with ``PSLVERR`` high, reads zero and writes nothing. A write
+to a read-only register is ignored and ends without an error.
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +406,12 @@ without an error.
      - ``PERF_LOAD``
      - core
      - RO
-     - cycles of the last job's load phase
+     - cycles of the last job in which ``STATUS.PHASE`` showed load
    * - 0x044
      - ``PERF_FACTOR``
      - core
      - RO
-     - cycles of the last job's factor phase
+     - cycles of the last job in which ``STATUS.PHASE`` showed factor
    * - 0x048
      - ``PERF_UPDATE``
      - core
@@ -417,7 +422,8 @@ without an error.
      - ``PERF_UNLOAD``
      - core
      - RO
-     - cycles of the last job's unload phase
+     - cycles of the last job in which ``STATUS.PHASE`` showed unload,
+       up to and including the cycle after its status beat transferred
    * - 0x050
      - ``PERF_PASS``
      - core
@@ -431,8 +437,17 @@ without an error.
      - update passes run in the last job
 
 Every register reads zero after its domain's reset, except ``ID`` and
-``CONFIG``. The job and performance registers change when a job's status
-beat transfers, all in the same cycle.
+``CONFIG``. ``JOB_STATUS``, ``JOB_STEPS``, the performance registers and
+``STATUS.JOB_COUNT`` change together, at the second ``core_clk`` edge
+after the edge at which the job's status beat transfers. Until then they
+describe the job before.
+
+A job with a header or framing error sets only ``PERF_LOAD``, to the
+cycles it spent in load before the error was found. That is zero when
+the header itself broke a rule or carried ``tlast``. The other
+performance registers read zero after such a job. A job in which every
+pivot was invalid runs no pass, so ``PERF_UPDATE``, ``PERF_PASS`` and
+``PERF_PASSES`` read zero after it.
 
 Memory BIST
 -----------
@@ -444,8 +459,11 @@ cycles. Writing ``BIST_CTRL.START`` sends a request to the core domain,
 where it is accepted only if no job is open, no header is being taken in
 that cycle and no BIST is running. Otherwise it is refused: ``REFUSED`` is
 set and nothing else changes. An accepted request clears ``REFUSED``,
-``PASS`` and ``FAIL`` and drops ``s_axis_tready`` from the next cycle
-until the run ends. Beats already in the input buffer wait there. At the
+``PASS`` and ``FAIL``. ``s_axis_tready`` is low from the second
+``core_clk`` cycle after acceptance until one cycle after
+``STATUS.PHASE`` leaves BIST, so a beat offered in the cycle after
+acceptance can still be taken. That beat and any beats already in the
+input buffer wait there until the run ends. At the
 end of the run ``DONE``, ``PASS`` and ``FAIL`` are set together and
 ``IRQ_STATUS.BIST_DONE`` follows. A BIST run leaves the macros' contents
 undefined, which does not matter, because every job loads all the words
@@ -483,10 +501,12 @@ Where requests meet
        write-back pipeline wait in the hazard tracker.
    * - An APB access to a core-domain register while the core domain is
        in reset
-     - Ends with ``PSLVERR`` high; reads zero.
+     - Ends with ``PSLVERR`` high, without wait states, and reads zero.
    * - Core reset asserted during an APB access to a core-domain register
-     - The access ends with ``PSLVERR`` high (the request is answered
-       with the error bit); a write may or may not have taken effect.
+     - If the core had not yet answered, the access ends with
+       ``PSLVERR`` high and reads zero, and a write may or may not have
+       taken effect. If it had answered, the access ends normally with
+       the data read before the reset.
 
 Resets
 ------
@@ -517,7 +537,10 @@ register handshake in flight and every pipeline.
        reset.
    * - ``apb_rst_n`` alone
      - APB-domain registers return to zero and ``irq_done`` falls. An
-       access in progress is abandoned.
+       access in progress, or one whose setup phase falls in the reset,
+       is held with ``PREADY`` low and decoded afresh in its first cycle
+       after the reset, so it completes if the master still holds it. A
+       write to ``BIST_CTRL`` cut this way can reach the core twice.
      - The core goes on with its job. A job or BIST run that finishes
        while the APB side is in reset sets no ``IRQ_STATUS`` bit.
    * - Both together
@@ -533,6 +556,5 @@ alone.
 Integration
 -----------
 
-The load stream pins are on the west edge, the prior stream pins on the
-east edge and the rest on the south edge. Budgets, drivers and loads are
-in *Alshain-MARG specification*, section "Clocks, resets and modes".
+Pin edges, budgets, clocks and resets as the SoC sees them are in
+*Alshain-MARG integration notes*.

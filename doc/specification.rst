@@ -8,7 +8,7 @@ the Hessian and gradient of the window together with the states being
 dropped. We eliminate up to 15 dropped states by Schur complement and
 return the prior on the 96 kept states. The block is one flat hardened
 level, ``marg``, in ASAP7 at 900 MHz, with eight SRAM macros and about
-52,000 standard cells. Ports, packets and registers are in
+76,000 standard cells. Ports, packets and registers are in
 *Alshain-MARG interface*.
 
 Algorithm
@@ -109,6 +109,14 @@ the pivot's FMA brings ``r`` within about one unit in the last place of
 defines it bit for bit and the RTL matches the model on every output
 word.
 
+The FMA is a radix-4 Booth multiplier with a Wallace tree, a 76-bit
+alignment window for the addend, a prefix adder that gives both the sum
+and the sum plus one, a leading-zero count and the rounding, in six
+register ranks. The two-lane build leaves out the rank after the second
+stage. The seed table is computed from the formula above at
+elaboration, and the product ``B(idx) * t`` is formed from Booth rows kept
+in carry-save form.
+
 Storage
 -------
 
@@ -141,9 +149,35 @@ that are ``L`` cycles apart meet different banks whenever ``L`` is not a
 multiple of five. GR word ``p`` holds ``b[2p]`` in its low half and
 ``b[2p+1]`` in its high half.
 
-The pivot unit owns DB0 and DB1. The row of each dropped-block word,
-dropped-gradient beat and coupling word is listed in the pivot unit's
-source.
+The bank interface never divides by five. Every word stream it serves
+(update read, update write, load and unload) runs in address order, so
+each keeps its own bank and row counters, which step together, and
+assertions check that the order holds.
+
+The pivot unit owns DB0 and DB1 and addresses them with a 9-bit word
+address, bit 8 selecting the macro and bits 7:0 the row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Contents
+     - Word address
+     - Rows
+   * - ``C[j]`` beat ``q``
+     - ``24j + q``
+     - DB0 rows 0 to 255 hold ``C[0]`` to ``C[9]`` and beats 0 to 15 of
+       ``C[10]``, DB1 rows 0 to 103 the rest of ``C[10]`` and ``C[11]``
+       to ``C[14]``
+   * - dropped-block word ``w``
+     - ``360 + w``
+     - DB1 rows 104 to 139
+   * - ``y`` beat ``q``
+     - ``396 + q``
+     - DB1 rows 140 to 143
+
+The reciprocals ``r_j`` are kept in 15 registers of 32 bits, and the
+current step's ``w_i`` in 15 more.
 
 Units
 -----
@@ -180,6 +214,52 @@ Three lanes are not allowed, because a three-lane pass would take as long
 as a two-lane one. Only control and valid flip-flops are reset. Datapath
 registers have no reset, which keeps a gate out of every FMA stage.
 
+Front end
+---------
+
+Every ``s_axis`` input goes into a pin register with no logic in front of
+it. A beat that the parser cannot take at once moves on to a skid
+register, so the input buffer holds two beats. ``s_axis_tready`` is a
+flip-flop that does not look at ``s_axis_tvalid`` and counts the pin
+register as full whenever it is high. The parser checks the header,
+counts the payload beats into regions and indices and passes each beat
+through one register stage (``ld_*``) to the pivot unit, which always
+takes it, or to the bank interface, which needs two cycles for a gradient
+beat. FACTOR starts no earlier than four cycles after the parser signals
+the end of the packet, and only once neither unit has a load write
+pending.
+
+On the output side the bank interface issues one macro read for each data
+beat while the output buffer gives credit. The data lands two cycles
+later in a four-entry FIFO. The credit is registered and exact, because it
+counts the reads in flight as well as the FIFO entries. The output
+registers take the FIFO head with its padding lanes cleared by their
+position in the triangle, or the status beat once the FIFO is empty and
+no read is in flight. ``m_axis_tready`` drives only the load enables of
+the output registers.
+
+FACTOR schedule
+---------------
+
+The pivot unit updates every word that a step changes (dropped-block,
+``y`` and coupling words below row ``j``) with a four-lane
+read-modify-write job in a four-cycle frame. The word is read on phase 0,
+its four lanes issue into the FMA one a cycle, and the result is written
+back 14 cycles after the read, on phase 2. Reads of the operand that a
+run of jobs shares go on phase 1, so the three kinds of access never meet
+on the single-port macros. That shared operand (``H_dd[i][j]`` for the
+words of a dropped-block row, or beat ``q`` of ``C[j]`` for the same beat
+of every later row) is read once into a source register.
+
+A job always writes a whole word. Lanes outside the step's update
+(padding, finished columns and rows of ``m`` or more) are written back as
+``fma(x, 1.0, -0.0)``, which returns ``x``. A subnormal ``x`` comes back
+as a zero of its sign, which is how every FMA reads it anyway. The pivot
+is also passed through the FMA (``fma(d, 1.0, -0.0)``) on its way to the
+seed table. For ``m = 15`` FACTOR runs 2,775 jobs, which take 11,100
+cycles, plus about 50 cycles a step for the pivot, its reciprocal and the
+``w`` column.
+
 Update pipeline and the L rule
 ------------------------------
 
@@ -191,6 +271,17 @@ fixed, so the lanes need one coupling word every fourth cycle and one
 streams them into two FIFOs in the update array ahead of use. After the
 1,200 triangle words, each pass has a gradient tail of 48 GR words on
 lanes 0 and 1.
+
+The pivot unit sends two operand streams for each valid step. The vector
+words (``v``, and ``g`` for the tail) are computed on its FMA with one
+word in flight at a time. The scalars are the raw coupling words of
+``C[j]`` and wait in a three-entry queue at the pivot unit's output. The
+update array takes them into a vector FIFO of four words and a scalar
+FIFO of eight. A pass starts only when the vector FIFO holds at least two
+words and the scalar FIFO at least four, and from then on the FIFOs stay
+ahead of the lanes. The passes of a job run back to back, one every 1,248
+cycles (1,200 triangle words and 48 gradient words), so the 15 passes of
+a keyframe job take 15 x 1,248 + 32 = 18,752 cycles.
 
 The read-to-write-back distance ``L`` of a Hessian word is counted from
 the edge at which its bank samples the read to the edge at which it
@@ -229,24 +320,54 @@ the next pass, at least 1,248 cycles later.
 ``pass_cycles`` counts one pass from the cycle of its first Hessian read
 to the cycle in which its last Hessian write-back is sampled, both
 counted. With four lanes that is ``1,200 + L = 1,209`` cycles, within the
-bound of 1,216 (1,200 plus fill). With two lanes it is 2,409, within
-2,416. The power-virus run prints the largest pass of its job as
-``FIGURE pass_cycles N``, read from ``PERF_PASS``.
+bound of 1,216 (1,200 plus fill). With two lanes the triangle reads issue
+on even cycles, the last at cycle 2,398, so a pass takes
+``2,399 + L = 2,408`` cycles, within 2,416. The gradient tail reads one GR
+word every cycle in both builds. The power-virus run prints the largest
+pass of its job as ``FIGURE pass_cycles N``, read from ``PERF_PASS``.
 
 Writes follow a fixed schedule and never stall. The hazard tracker
 stalls a read that would meet a write on the same bank in the same cycle
 or that names a word still in the write-back pipeline. That can happen
-only at phase edges and under output back-pressure during UNLOAD. The
-update array asserts that UPDATE never stalls, and the testbench runs
-that assertion at both lane counts (review finding R1).
+only at phase edges and under output back-pressure during UNLOAD. A
+stalled read still reaches the macro, because the stall does not gate the
+chip enable, and its data is discarded. The tracker checks the update
+port and the unloader separately. The update array asserts that UPDATE
+never stalls, and the testbench runs that assertion at both lane counts
+(review finding R1).
 
 Job timing
 ----------
 
-For ``m = 15`` a job takes about 1,625 cycles of LOAD, 11,000 of FACTOR
-(about 10,900 FMAs on one unit), 15 passes of 1,248 cycles and 1,225
-cycles of UNLOAD, about 37 us in all. The phases do not overlap, so no
-single-port macro is shared by two units in one cycle.
+The phases do not overlap, so no single-port macro is shared by two
+units in one cycle. The table gives the performance registers read after
+the keyframe run of the testbench (``m = 15``, solver always ready).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Phase
+     - Cycles
+     - Notes
+   * - LOAD
+     - 1,652
+     - 1,625 beats, one extra cycle for each gradient beat, and the wait
+       for the last load writes
+   * - FACTOR
+     - 11,844
+     - one FMA, word jobs and the pivot chain (section "FACTOR schedule")
+   * - UPDATE
+     - 18,681
+     - ``PERF_UPDATE``, from the first Hessian read to the last
+       write-back, so a little less than the phase (section "Update
+       pipeline and the L rule")
+   * - UNLOAD
+     - 1,255
+     - 1,225 beats, the read latency and the close of the status beat
+
+With the whole UPDATE phase that is about 33,500 cycles, or 37.2 us a
+keyframe job.
 
 Clocks, resets and modes
 ------------------------
@@ -324,15 +445,25 @@ through its synchronizer and up to five more to finish the handshake that
 the core side answers with the error bit (review finding R5). The core
 pipelines need at most 12 core cycles.
 
+Both reset synchronizers have two stages, and each domain sees the other
+domain's synchronized reset through one more synchronizer, so that it can
+mask events and refuse accesses while the other side is in reset.
+
 Register traffic between the domains uses a four-phase request and
 acknowledge with held data. The core-side acknowledge, held data and
 error bit are not cleared by a core reset while a request is pending, and
 a request that meets a core reset is answered with the error bit, so
-``PSLVERR`` and the data come from the same qualified capture. The done
+``PSLVERR`` and the data come from the same qualified capture. The APB
+side holds address, write flag and write data in the ``xfer_hold_*``
+registers for the whole handshake, and the core side holds the response.
+Only ``BIST_CTRL.START`` is writable in the core domain, so a single bit
+of write data crosses. The done
 event also uses a four-phase handshake, the receiving side acts only on a
 rising request, and events are masked while either side's synchronized
 reset is seen, so a reset of one domain alone never raises ``irq_done``
-(review finding R3).
+(review finding R3). The job-done and BIST-done events each have their
+own handshake, and events that arrive while a handshake is in progress
+merge into one. Nothing else crosses between the domains.
 
 Full scan uses 16 chains on core_clk and one on apb_clk, so no chain
 mixes clocks. Plain flip-flops are swapped for SDFH cells after floorplan
@@ -343,6 +474,12 @@ lane, the pivot datapath, the BIST engine and each stream buffer, with
 their test enable on ``scan_en``. Each SRAM wrapper also gates its
 macro's clock with the macro's chip enable, because the kit's abstract
 charges clock-pin energy on every edge.
+
+Memory BIST runs March C- on all eight macros at once. One operation a
+cycle is broadcast to the collars of the seven 256x128 macros (rows 0 to
+255), and the same operation goes to the GR collar while the row is below
+64. ``bist_en`` stays high for the whole run, so the functional ports of
+every macro are held off until it ends.
 
 Main sizes and margins
 ----------------------
@@ -360,10 +497,13 @@ several hundred picoseconds. The macros' 50 ps input hold is met by the
 latency of their clock branches and not by chains of hold buffers.
 
 *Die.* The macros take 10,065 um2 (seven of 16.72 x 84 um and one of
-8.36 x 28 um). With standard cells of 6,600 to 8,000 um2 including scan,
-52% utilization over the core less the 900 um2 keep-out needs 32,950 to
-35,640 um2 of core, a die of about 207 x 159 to 216 x 166 um at aspect
-1.3. The outline is fixed from the measured cell area at RTL freeze.
+8.36 x 28 um). The plan allowed 6,600 to 8,000 um2 of standard cells with
+scan. The first synthesis of the RTL gave 9,431 um2, and with the scan
+swap (762 um2) and taps (106 um2) the cells need about 10,300 um2. At 52%
+utilization over the core less the 900 um2 keep-out, the core must be
+39,162 um2. At aspect 1.3 with a 1.08 um margin that is a core of
+228.906 x 175.770 um and a die of 231.066 x 177.930 um. The outline is
+fixed from the measured cell area at RTL freeze.
 
 Floorplan and clocking
 ----------------------
@@ -409,10 +549,12 @@ the die edges. The grid is anchored so that one site sits at the centre
 of the keep-out. That site is a VDD site, carries the monitor's supply
 and feeds nothing. Every other site feeds its rail through the block's
 M9 straps under the part of its 16 um pad that lies inside the die, so
-sites on the die edge feed too (review finding R7). On a 216 x 166 um die
-the site columns are at x = 1, 51, 101, 151 and 201 um and the rows at
-y = 1, 51, 101 and 151 um, which gives nine VDD and ten VSS feeds. The
-source points are fixed with the outline at RTL freeze.
+sites on the die edge feed too (review finding R7). On the
+231.066 x 177.930 um die the site columns are at x = 16.1, 66.1, 116.1,
+166.1 and 216.1 um and the rows at y = 12.9, 62.9, 112.9 and 162.9 um.
+The site at (216.1, 162.9) um is the monitor's, which leaves nine VDD and
+ten VSS feeds. The source points are fixed with the outline at RTL
+freeze.
 
 The static-drop limit is 3% per rail at 1.25 times power-virus power.
 Static drop is linear in current, so sign-off holds 2.4% at the
@@ -420,11 +562,13 @@ workload's own power, and the 2% limit at clock buffers and clock gates
 becomes 1.6%. A 256x128 macro draws 5 mW at one access per cycle. The
 power virus makes a read and a write every cycle across the five HB
 banks, 0.4 accesses a bank, so each 256x128 macro is charged 2.0 mW and
-GR 2 mW, on top of its Liberty power. The power-virus activity is taken
-over the update passes only, where every lane issues every cycle, and
-not averaged over the whole job, whose other phases would dilute it to
-about half. The dense zone under HB2 to HB4 and the missing VDD site
-above the DB pair are the hot spots to watch (review finding R8).
+GR 2 mW, on top of its Liberty power. DB0 and DB1 stay below that rate in
+a keyframe job, at 0.23 and 0.29 accesses a cycle in FACTOR and 0.19 and
+0.08 in UPDATE. The power-virus activity is taken over the update passes
+only, where every lane issues every cycle, and not averaged over the
+whole job, whose other phases would dilute it to about half. The dense
+zone under HB2 to HB4 and the missing VDD site above the DB pair are the
+hot spots to watch (review finding R8).
 
 Power virus
 -----------
@@ -438,3 +582,79 @@ R6). The run fails if any pass is skipped or any output value is not
 finite. It prints ``pass_cycles``, the non-finite fraction of the output
 and the start and end of the update phase, which bound the activity
 window for power and IR.
+
+Verification
+------------
+
+The reference model (``model/marg_model``) defines every output word. Its
+own tests (``make model-test``, pytest over ``model/tests``) check the
+FP32 arithmetic against exact fractions, the FMA vectors, the packet
+format and the generated job vectors. The job vectors in ``tests/cases/``
+are load packets with the prior packets that the model returns for them,
+and the testbench streams them through the block.
+
+The FMA and the reciprocal seed are tested on their own against a second,
+exact model of the arithmetic rules, over the vector sets in
+``tests/cases/fma`` (specials, zeros, ties, cancellation, overflow, tiny
+results, range edges, the Newton step, the seed table and random full
+range operands). Unit testbenches under ``tests/unit/`` cover the pivot
+unit against the model's FACTOR, the update array and the hazard tracker,
+both stream buffers, and the sequencer with its crossings, resets and
+BIST. ``make unit-test`` runs all of them.
+
+The top-level testbench in ``tb/`` was written from *Alshain-MARG
+interface*. It drives only the ports, compares every prior beat with the
+model's, checks the AXI4-Stream rules and the padding lanes on every
+beat, and reads the job registers after its jobs. Sign-off's bench
+group runs it on the RTL under Verilator, ten runs by name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents
+   * - ``keyframe``
+     - one job with ``m = 15`` and the solver always ready, with 15 passes
+       expected, ``pass_cycles`` against its bound and ``CONFIG``
+   * - ``landmarks``
+     - small jobs back to back, random gaps from the builder and random
+       ready from the solver
+   * - ``backpressure``
+     - long stalls on both streams at the phase edges (after the header,
+       before ``tlast``, at the status beat) and patterned and random
+       ready during unload
+   * - ``errors``
+     - bad tag, ``m = 0``, a reserved bit set, ``tlast`` on the header, an
+       early and a missing ``tlast``, each followed by a good job, first
+       one at a time and then back to back behind open jobs
+   * - ``pivots``
+     - zero pivots of both signs, negative, too large, infinite, NaN and
+       subnormal pivots, and infinite couplings
+   * - ``fullrange``
+     - an unrestricted full-range job, checked against the model (review
+       finding R6)
+   * - ``padding``
+     - the case of review finding R2 (``m = 1``, ``r = 0x3EAAAAAB``), in
+       which a padding position and its mirror round differently
+   * - ``apb``
+     - reset values, read-only and write-only registers, 24 bad
+       addresses, the interrupt, BIST runs and refusals, a job during
+       BIST, and 20 races between a header and a BIST request
+   * - ``resets``
+     - both resets at the minimum length from random traffic, each reset
+       alone after one and two jobs, an access in the first cycle after a
+       reset, resets in mid-load, in mid-unload and under output
+       back-pressure, and a core reset in each apb_clk cycle of a register
+       read and write
+   * - ``power_virus``
+     - the keyframe job of section "Power virus", with the ``STATUS.PHASE``
+       order, the non-finite count and the update window
+
+Sign-off also measures line and branch coverage of these runs and runs
+mutants of the RTL against them. The two-lane build is checked with the
+keyframe job by ``make bench-lanes2`` (``tests/lanes2``), outside
+sign-off. Scan shift, unknown values after reset and the targets that
+sign-off does not measure have their own scripts (*Alshain-MARG own
+sign-off scripts*). What ran and what it gave is kept with the runs.
+

@@ -45,7 +45,6 @@
   localparam logic [11:0] ADDR_PERF_PASSES = 12'h054;
 
   localparam logic [31:0] TAG = 32'h4D41_5247;
-  localparam int PHASE_IDLE = 0;
   localparam int PHASE_LOAD = 1;
   localparam int PHASE_UPDATE = 3;
   localparam int PHASE_BIST = 6;
@@ -69,19 +68,17 @@
   string       case_root = "tests/cases";
   int unsigned seed = 0;
   real         core_period_ns = 1.111;
-  int          core_high_ps = 555;
-  int          core_low_ps = 556;
+  longint      core_high_ps = 555;
+  longint      core_low_ps = 556;
   real         apb_offset_ns = 3.0;
   real         watchdog_ns = 200000.0;
   bit          clocks_go = 1'b0;
-  bit          random_start = 1'b0;
+  string       test_step = "start";
 
   // Cycle counts
   longint core_cycle = 0;
-  longint apb_cycle = 0;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
-  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
 
   // Random streams, one each for builder, solver and test
   int unsigned builder_rng = 32'h1234_5678;
@@ -97,6 +94,10 @@
 
   function automatic bit chance(inout int unsigned state, input int percent);
     return (next_random(state) % 100) < percent;
+  endfunction
+
+  function automatic void step(input string name);
+    test_step = name;
   endfunction
 
   function automatic void fail(input string reason);
@@ -127,7 +128,7 @@
     longint now_ps;
     longint phase_ps;
     now_ps = longint'($realtime * 1000.0 + 0.5);
-    phase_ps = (now_ps - core_low_ps) % (core_low_ps + core_high_ps);
+    phase_ps = (now_ps + core_high_ps) % (core_low_ps + core_high_ps);
     if (phase_ps < 50 || phase_ps > core_low_ps + core_high_ps - 50)
       #0.1;
   endtask
@@ -170,90 +171,76 @@
   int           out_start [PACKETS_MAX];
   int           out_length [PACKETS_MAX];
 
-  task automatic read_vectors(input string path, output int beats, input bit is_input);
+  function automatic logic [131:0] vector_line(input bit is_input, input int index);
+    return is_input ? in_mem[index] : out_mem[index];
+  endfunction
+
+  // Line 1 holds the beat count, then one beat a line with tlast on top
+  task automatic read_vectors(input bit is_input, input string path, output int count);
+    int beats;
+    int length;
+    logic [131:0] line;
+
     if (is_input) begin
       in_mem[0] = '1;
       $readmemh(path, in_mem);
-      beats = int'(in_mem[0]);
-      if (in_mem[0] === '1 || in_mem[0] > BEATS_MAX || beats == 0)
-        fail($sformatf("cannot read %s or its beat count", path));
     end else begin
       out_mem[0] = '1;
       $readmemh(path, out_mem);
-      beats = int'(out_mem[0]);
-      if (out_mem[0] === '1 || out_mem[0] > BEATS_MAX || beats == 0)
-        fail($sformatf("cannot read %s or its beat count", path));
     end
+    line = vector_line(is_input, 0);
+    if (line === '1 || line > 132'(BEATS_MAX) || line == 0)
+      fail($sformatf("cannot read %s or its beat count", path));
+    beats = int'(line);
+
+    count = 0;
+    length = 0;
+    for (int beat = 1; beat <= beats; beat++) begin
+      line = vector_line(is_input, beat);
+      if (line[131:129] != 0)
+        fail($sformatf("%s line %0d: tlast digit is not 0 or 1", path, beat + 1));
+      if (length == 0 && count == PACKETS_MAX)
+        fail($sformatf("%s holds more than %0d packets", path, PACKETS_MAX));
+      length++;
+      if (line[128]) begin
+        if (is_input) begin
+          in_start[count] = beat - length + 1;
+          in_length[count] = length;
+        end else begin
+          out_start[count] = beat - length + 1;
+          out_length[count] = length;
+        end
+        count++;
+        length = 0;
+      end
+    end
+    if (length != 0)
+      fail($sformatf("%s ends without tlast", path));
+    $display("%s: %0d beats in %0d packets", path, beats, count);
   endtask
 
   task automatic load_case(input string name);
-    string in_path;
-    string out_path;
-    int    in_beats;
-    int    out_beats;
-    int    count;
-    int    length;
-    logic [131:0] line;
+    int in_count;
+    int out_count;
 
     for (int packet = 0; packet < PACKETS_MAX; packet++) begin
       beats_accepted[packet] = 0;
+      header_edge[packet] = 0;
       third_beat_edge[packet] = 0;
+      last_beat_edge[packet] = 0;
+      first_prior_edge[packet] = 0;
+      triangle_end_edge[packet] = 0;
       status_edge[packet] = 0;
     end
 
-    in_path = {case_root, "/", name, "/in.hex"};
-    out_path = {case_root, "/", name, "/out.hex"};
-    read_vectors(in_path, in_beats, 1'b1);
-    read_vectors(out_path, out_beats, 1'b0);
-
-    count = 0;
-    length = 0;
-    for (int beat = 1; beat <= in_beats; beat++) begin
-      line = in_mem[beat];
-      if (line[131:129] != 0)
-        fail($sformatf("%s line %0d: tlast digit is not 0 or 1", in_path, beat + 1));
-      if (length == 0) begin
-        if (count == PACKETS_MAX)
-          fail($sformatf("%s holds more than %0d packets", in_path, PACKETS_MAX));
-        in_start[count] = beat;
-      end
-      length++;
-      if (line[128]) begin
-        in_length[count] = length;
-        count++;
-        length = 0;
-      end
-    end
-    if (length != 0)
-      fail($sformatf("%s ends without tlast", in_path));
-    packets = count;
-
-    count = 0;
-    length = 0;
-    for (int beat = 1; beat <= out_beats; beat++) begin
-      line = out_mem[beat];
-      if (line[131:129] != 0)
-        fail($sformatf("%s line %0d: tlast digit is not 0 or 1", out_path, beat + 1));
-      if (length == 0) begin
-        if (count == PACKETS_MAX)
-          fail($sformatf("%s holds more than %0d packets", out_path, PACKETS_MAX));
-        out_start[count] = beat;
-      end
-      length++;
-      if (line[128]) begin
-        out_length[count] = length;
-        count++;
-        length = 0;
-      end
-    end
-    if (length != 0)
-      fail($sformatf("%s ends without tlast", out_path));
-    if (count != packets)
-      fail($sformatf("case %s: %0d load packets but %0d prior packets", name, packets, count));
+    read_vectors(1'b1, {case_root, "/", name, "/in.hex"}, in_count);
+    read_vectors(1'b0, {case_root, "/", name, "/out.hex"}, out_count);
+    if (in_count != out_count)
+      fail($sformatf("case %s: %0d load packets but %0d prior packets", name, in_count, out_count));
+    packets = in_count;
     for (int packet = 0; packet < packets; packet++)
       if (out_length[packet] != 1 && out_length[packet] != PRIOR_BEATS)
         fail($sformatf("case %s: prior packet %0d has %0d beats", name, packet, out_length[packet]));
-    $display("case %s: %0d packets, %0d load beats, %0d prior beats", name, packets, in_beats, out_beats);
   endtask
 
   function automatic logic [127:0] header_of(input int packet);
@@ -317,6 +304,8 @@
   logic [128:0] got_beats [$];
   int     got_in_packet = 0;
   int     prior_packets_closed = 0;
+  longint first_prior_edge [PACKETS_MAX];
+  longint triangle_end_edge [PACKETS_MAX];
   longint status_edge [PACKETS_MAX];
   real    packet_first_valid_ns = -1.0;
   bit     packet_valid_seen = 1'b0;
@@ -388,7 +377,11 @@
       end
       if (m_axis_tvalid && ready) begin
         got_beats.push_back({m_axis_tlast, m_axis_tdata});
+        if (got_in_packet == 0 && prior_packets_closed < PACKETS_MAX)
+          first_prior_edge[prior_packets_closed] = core_cycle + 1;
         got_in_packet++;
+        if (got_in_packet == TRIANGLE_WORDS && prior_packets_closed < PACKETS_MAX)
+          triangle_end_edge[prior_packets_closed] = core_cycle + 1;
         if (m_axis_tlast) begin
           if (prior_packets_closed < PACKETS_MAX)
             status_edge[prior_packets_closed] = core_cycle + 1;
@@ -429,8 +422,9 @@
   int     builder_gap_before_last = 0;
   bit     builder_abort = 1'b0;
   int     beats_accepted [PACKETS_MAX];
+  longint header_edge [PACKETS_MAX];
   longint third_beat_edge [PACKETS_MAX];
-  int     packets_sent = 0;
+  longint last_beat_edge [PACKETS_MAX];
 
   // May start at any instant away from a rising edge, for example just
   // after a reset release, and ends at a falling edge. An accepted beat
@@ -462,8 +456,11 @@
         aborted = 1'b1;
         break;
       end
+      if (beat == 0)
+        header_edge[packet] = core_cycle + 1;
       if (beat == 2)
         third_beat_edge[packet] = core_cycle + 1;
+      last_beat_edge[packet] = core_cycle + 1;
       beats_accepted[packet] = beat + 1;
       @(posedge core_clk);
       @(negedge core_clk);
@@ -476,8 +473,6 @@
     beats_accepted[packet] = 0;
     third_beat_edge[packet] = 0;
     send_beats(packet, 0, in_length[packet], aborted);
-    if (!aborted)
-      packets_sent++;
   endtask
 
   // APB master, driven and sampled at the falling edge
@@ -642,7 +637,7 @@
         fail($sformatf("%s: steps at or above m", where));
       if (!status[9] && status[35:32] != 0)
         fail($sformatf("%s: pivot_index without pivot_error", where));
-      if (status[9] && (status[35:32] >= header[3:0] || status[48 + status[35:32]]))
+      if (status[9] && (status[35:32] >= header[3:0] || status[48 + int'(status[35:32])]))
         fail($sformatf("%s: first invalid pivot out of range or applied", where));
     end
   endfunction
@@ -706,7 +701,7 @@
 
   task automatic run_packets(input bit one_at_a_time, input bit check_registers, input int count_base);
     packets_checked = 0;
-    packets_sent = 0;
+    prior_packets_closed = 0;
     fork
       begin : builder
         bit aborted;
@@ -721,6 +716,7 @@
       begin : solver_check
         logic [127:0] status;
         for (int packet = 0; packet < packets; packet++) begin
+          step($sformatf("prior packet %0d", packet));
           check_packet(packet, status);
           $display("packet %0d: %0d beats match, status 0x%032h, %0d non-finite values",
                    packet, out_length[packet], status, last_nonfinite);
@@ -778,12 +774,12 @@
     int unsigned hash;
     hash = 32'h811C_9DC5;
     for (int index = 0; index < text.len(); index++)
-      hash = (hash ^ text.getc(index)) * 32'h0100_0193;
+      hash = (hash ^ 32'(text.getc(index))) * 32'h0100_0193;
     return hash;
   endfunction
 
   initial begin : bench
-    int total_ps;
+    longint total_ps;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "keyframe";
@@ -792,16 +788,13 @@
     void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.111;
-    total_ps = int'(core_period_ns * 1000.0);
+    total_ps = longint'(core_period_ns * 1000.0);
     core_high_ps = total_ps / 2;
     core_low_ps = total_ps - core_high_ps;
-    apb_offset_ns = 2.0 + real'(seed % 7919) / 7919.0 * 7.0;
-    builder_rng = seed ^ 32'h1234_5678;
-    solver_rng = (seed * 32'h9E37_79B9) ^ 32'h2345_6789;
-    test_rng = (seed * 32'h85EB_CA6B) ^ 32'h3456_789A;
-    if (builder_rng == 0) builder_rng = 1;
-    if (solver_rng == 0) solver_rng = 1;
-    if (test_rng == 0) test_rng = 1;
+    apb_offset_ns = 2.0 + real'((seed * 32'h9E37_79B1) % 7919) / 7919.0 * 7.0;
+    builder_rng = seed | 32'h1;
+    solver_rng = (seed * 32'h9E37_79B9) | 32'h1;
+    test_rng = (seed * 32'h85EB_CA6B) | 32'h1;
     $display("test %s, seed %0d, core_clk %0.3f ns, apb_clk 10 ns from %0.3f ns, lanes %0d",
              test_name, seed, core_period_ns, apb_offset_ns, LANES);
 
@@ -811,7 +804,6 @@
       default: watchdog_ns = 200000.0;
     endcase
     if (test_name == "resets") begin
-      random_start = 1'b1;
       core_rst_n = 1'b1;
       apb_rst_n = 1'b1;
     end
@@ -821,8 +813,8 @@
       "keyframe": test_keyframe();
       "landmarks": test_landmarks();
       "backpressure": test_backpressure();
-      "errors": test_case_plain("errors");
-      "pivots": test_pivots();
+      "errors": test_errors();
+      "pivots": test_case_plain("pivots");
       "fullrange": test_case_plain("fullrange");
       "padding": test_case_plain("padding");
       "apb": test_apb();
@@ -839,5 +831,5 @@
   initial begin : watchdog
     wait (clocks_go);
     #(watchdog_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    fail($sformatf("watchdog: test %s still running after %0.0f ns, at step: %s", test_name, watchdog_ns, test_step));
   end

@@ -3,9 +3,47 @@
   task automatic check_config();
     logic [31:0] value;
     reg_read(ADDR_CONFIG, value);
-    if (value[3:0] != LANES || value[7:4] == 0 || value[11:8] != 15 || value[31:12] != 0)
+    if (int'(value[3:0]) != LANES || value[7:4] == 0 || value[11:8] != 15 || value[31:12] != 0)
       fail($sformatf("CONFIG reads 0x%08h, expected %0d lanes, nonzero FMA stages and largest m 15", value, LANES));
     $display("CONFIG 0x%08h: %0d lanes, %0d FMA stages, largest m %0d", value, value[3:0], value[7:4], value[11:8]);
+  endtask
+
+  // With the builder never stalling and the solver always ready, the load
+  // stream takes a beat a cycle apart from the 24 gradient beats, and the
+  // prior triangle leaves at a beat a cycle. The four phase counters then
+  // cover the job as seen at the ports, less the hand-overs between phases.
+  // The prior gradient beats are allowed two cycles each, because each
+  // needs two reads of the 64-bit gradient macro, as on the load side.
+  task automatic check_job_timing(input int packet);
+    logic [31:0] load;
+    logic [31:0] factor;
+    logic [31:0] update;
+    logic [31:0] unload;
+    longint      load_span;
+    longint      triangle_span;
+    longint      unload_span;
+    longint      job_span;
+    longint      phase_sum;
+
+    load_span = last_beat_edge[packet] - header_edge[packet] + 1;
+    triangle_span = triangle_end_edge[packet] - first_prior_edge[packet] + 1;
+    unload_span = status_edge[packet] - first_prior_edge[packet] + 1;
+    job_span = status_edge[packet] - header_edge[packet] + 1;
+    reg_read(ADDR_PERF_LOAD, load);
+    reg_read(ADDR_PERF_FACTOR, factor);
+    reg_read(ADDR_PERF_UPDATE, update);
+    reg_read(ADDR_PERF_UNLOAD, unload);
+    phase_sum = longint'(load) + longint'(factor) + longint'(update) + longint'(unload);
+    $display("packet %0d: load %0d cycles for %0d beats, prior triangle %0d cycles, prior %0d cycles, job %0d cycles, PERF phases %0d",
+             packet, load_span, in_length[packet], triangle_span, unload_span, job_span, phase_sum);
+    if (load_span > in_length[packet] + 24 + 2)
+      fail($sformatf("load of packet %0d took %0d cycles for %0d beats", packet, load_span, in_length[packet]));
+    if (triangle_span != TRIANGLE_WORDS || unload_span > PRIOR_BEATS + 24)
+      fail($sformatf("prior packet %0d took %0d cycles for its triangle and %0d in all with tready high",
+                     packet, triangle_span, unload_span));
+    if (load + 4 < load_span || unload + 4 < unload_span || phase_sum > job_span || phase_sum + 256 < job_span)
+      fail($sformatf("PERF_LOAD %0d, PERF_UNLOAD %0d and the phase sum %0d disagree with the job seen at the ports",
+                     load, unload, phase_sum));
   endtask
 
   task automatic wait_apb_cycles(input int cycles);
@@ -28,6 +66,18 @@
     wait_apb_cycles(1);
     if (irq_done !== level)
       fail($sformatf("%s: irq_done is %0d, expected %0d", what, irq_done, level));
+  endtask
+
+  task automatic wait_job_open(input string what);
+    logic [31:0] value;
+    real         started_ns;
+    started_ns = $realtime;
+    value = 0;
+    while (!value[0]) begin
+      reg_read(ADDR_STATUS, value);
+      if ($realtime - started_ns > 10000.0)
+        fail($sformatf("%s: no job open 10 us after its header was taken, STATUS 0x%08h", what, value));
+    end
   endtask
 
   // One job: send, check the prior and the job registers
@@ -63,7 +113,7 @@
       reg_read(ADDR_STATUS, value);
       if (!value[1])
         break;
-      if (value[6:4] != PHASE_BIST)
+      if (int'(value[6:4]) != PHASE_BIST)
         fail($sformatf("STATUS 0x%08h: BIST_BUSY with PHASE %0d", value, value[6:4]));
       ready_count = count_now;
       accepted = accepted_now;
@@ -80,7 +130,7 @@
     reg_write(ADDR_BIST_CTRL, 32'h1);
     ready_before = in_ready_high_count;
     reg_read(ADDR_STATUS, value);
-    if (!value[1] || value[6:4] != PHASE_BIST || value[0])
+    if (!value[1] || int'(value[6:4]) != PHASE_BIST || value[0])
       fail($sformatf("%s: STATUS reads 0x%08h just after BIST_CTRL.START", what, value));
     wait_bist_end(ready_during, accepted, -1);
     if (ready_during != ready_before)
@@ -96,14 +146,15 @@
     logic [31:0] update_cycles;
     load_case("keyframe");
     power_on_reset();
-    check_config();
     run_packets(1'b1, 1'b1, 0);
     expect_irq_status(32'h1, "IRQ_STATUS after the job");
     read_perf(pass_cycles, passes, update_cycles);
     if (passes != $countones(last_status[62:48]) || passes != 15)
       fail($sformatf("PERF_PASSES %0d, expected 15", passes));
+    check_job_timing(0);
     $display("FIGURE pass_cycles %0d", pass_cycles);
     check_pass_cycles(pass_cycles);
+    check_config();
   endtask
 
   // Any case, one job at a time, solver always ready
@@ -113,10 +164,15 @@
     run_packets(1'b1, 1'b1, 0);
   endtask
 
-  task automatic test_pivots();
-    load_case("pivots");
+  // Bad packets one at a time, then all packets back to back, so that
+  // short packets also wait in the input buffer behind an open job
+  task automatic test_errors();
+    load_case("errors");
     power_on_reset();
     run_packets(1'b1, 1'b1, 0);
+    run_packets(1'b0, 1'b0, 0);
+    check_early_beats();
+    check_job_registers(last_status, 2 * packets);
   endtask
 
   // Small jobs back to back with random gaps and random ready
@@ -180,6 +236,27 @@
   int  poll_phase [POLLS_MAX];
   int  polls = 0;
 
+  // PHASE runs load, factor, update, unload and back to idle, each seen
+  task automatic check_phase_order();
+    int seen [8];
+    int last;
+    for (int phase = 0; phase < 8; phase++)
+      seen[phase] = 0;
+    last = 0;
+    for (int poll = 0; poll < polls; poll++) begin
+      if (poll_phase[poll] > 4 || (poll_phase[poll] < last && poll_phase[poll] != 0))
+        fail($sformatf("STATUS read at %0.1f ns shows PHASE %0d after PHASE %0d", poll_start_ns[poll], poll_phase[poll], last));
+      if (poll_phase[poll] == 0 && last != 0 && last != 4)
+        fail($sformatf("STATUS read at %0.1f ns shows PHASE 0 after PHASE %0d", poll_start_ns[poll], last));
+      seen[poll_phase[poll]]++;
+      last = poll_phase[poll];
+    end
+    for (int phase = 1; phase <= 4; phase++)
+      if (seen[phase] == 0)
+        fail($sformatf("no STATUS read during the job showed PHASE %0d", phase));
+    $display("STATUS.PHASE reads: load %0d, factor %0d, update %0d, unload %0d", seen[1], seen[2], seen[3], seen[4]);
+  endtask
+
   task automatic test_power_virus();
     logic [31:0] pass_cycles;
     logic [31:0] passes;
@@ -199,7 +276,7 @@
           poll_start_ns[polls] = $realtime;
           reg_read(ADDR_STATUS, value);
           poll_end_ns[polls] = $realtime;
-          poll_phase[polls] = value[6:4];
+          poll_phase[polls] = int'(value[6:4]);
           polls++;
         end
       end
@@ -210,6 +287,7 @@
       fail($sformatf("power virus ran %0d passes, steps 0x%04h, pivot_error %0d", passes, last_status[62:48], last_status[9]));
     if (update_cycles < passes * PASS_FLOOR)
       fail($sformatf("PERF_UPDATE %0d is shorter than %0d passes", update_cycles, passes));
+    check_job_timing(0);
 
     // The update phase ends a few cycles before the first prior beat
     window_end_ns = packet_first_valid_ns - 50.0 * core_period_ns;
@@ -226,6 +304,7 @@
     if (polls_inside == 0)
       fail("no STATUS read fell inside the update window");
     $display("%0d STATUS reads inside the update window show PHASE 3", polls_inside);
+    check_phase_order();
 
     ppm = int'(real'(last_nonfinite) * 1.0e6 / PRIOR_VALUES);
     $display("FIGURE pass_cycles %0d", pass_cycles);
@@ -242,13 +321,14 @@
   // Registers, interrupt and BIST
   task automatic test_apb();
     localparam int ZERO_REGISTERS = 13;
-    localparam int READ_ONLY = 10;
+    localparam int READ_ONLY = 12;
     localparam int BAD_ADDRESSES = 24;
     logic [11:0] zero_registers [ZERO_REGISTERS] = '{ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_STATUS,
       ADDR_JOB_STATUS, ADDR_JOB_STEPS, ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_PERF_LOAD,
       ADDR_PERF_FACTOR, ADDR_PERF_UPDATE, ADDR_PERF_UNLOAD, ADDR_PERF_PASS, ADDR_PERF_PASSES};
     logic [11:0] read_only [READ_ONLY] = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_JOB_STATUS,
-      ADDR_JOB_STEPS, ADDR_BIST_STATUS, ADDR_PERF_LOAD, ADDR_PERF_UPDATE, ADDR_PERF_PASS, ADDR_PERF_PASSES};
+      ADDR_JOB_STEPS, ADDR_BIST_STATUS, ADDR_PERF_LOAD, ADDR_PERF_FACTOR, ADDR_PERF_UPDATE, ADDR_PERF_UNLOAD,
+      ADDR_PERF_PASS, ADDR_PERF_PASSES};
     logic [11:0] bad_addresses [BAD_ADDRESSES] = '{12'h001, 12'h002, 12'h003, 12'h008, 12'h00C, 12'h011,
       12'h015, 12'h016, 12'h017, 12'h018, 12'h01C, 12'h022, 12'h02C, 12'h031, 12'h038, 12'h03C,
       12'h042, 12'h058, 12'h05C, 12'h080, 12'h100, 12'h414, 12'h814, 12'hFFC};
@@ -256,26 +336,28 @@
     logic [31:0]  previous;
     bit           error;
     logic [127:0] status;
+    logic [127:0] previous_status;
+    longint       ready_before;
     longint       ready_during;
     int           accepted;
 
     load_case("small");
     power_on_reset();
 
-    // reset values
+    step("reset values");
     reg_expect(ADDR_ID, TAG, "ID");
     check_config();
     for (int index = 0; index < ZERO_REGISTERS; index++)
       reg_expect(zero_registers[index], 32'h0, "reset value");
 
-    // writes to read-only registers are ignored without an error
+    step("read-only registers ignore writes");
     for (int index = 0; index < READ_ONLY; index++) begin
       reg_read(read_only[index], previous);
       reg_write(read_only[index], 32'hFFFF_FFFF);
       reg_expect(read_only[index], previous, "read-only register after a write");
     end
 
-    // IRQ_ENABLE
+    step("IRQ_ENABLE");
     reg_write(ADDR_IRQ_ENABLE, 32'h3);
     reg_expect(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE");
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -285,7 +367,7 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     reg_expect(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
 
-    // unmapped and unaligned addresses: PSLVERR, read zero, write nothing
+    step("unmapped and unaligned addresses");
     for (int index = 0; index < BAD_ADDRESSES; index++) begin
       reg_expect_error(bad_addresses[index], 1'b0, "bad address");
       apb_write(bad_addresses[index], bad_addresses[index][11:2] == ADDR_IRQ_ENABLE[11:2] ? 32'h0 : 32'hFFFF_FFFF, error);
@@ -296,7 +378,7 @@
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after writes to bad addresses");
     reg_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after writes to bad addresses");
 
-    // DONE with the interrupt masked, then enabled
+    step("DONE masked, then enabled");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     run_job(0, 1, status);
     expect_irq_status(32'h1, "IRQ_STATUS after a job");
@@ -304,7 +386,7 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     expect_irq(1'b1, "DONE set and enabled");
 
-    // W1C
+    step("IRQ_STATUS write-one-to-clear");
     reg_write(ADDR_IRQ_STATUS, 32'h0);
     reg_expect(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after writing 0");
     reg_write(ADDR_IRQ_STATUS, 32'h2);
@@ -322,7 +404,7 @@
     expect_irq(1'b0, "DONE cleared");
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing DONE");
 
-    // BIST from APB
+    step("BIST from APB");
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
     run_bist_checked("BIST from idle");
     expect_irq_status(32'h2, "IRQ_STATUS after BIST");
@@ -331,7 +413,22 @@
     expect_irq(1'b0, "BIST_DONE cleared");
     reg_expect(ADDR_STATUS, 32'h0001_0000, "STATUS after BIST");
 
-    // BIST request while a job is open
+    // test_mode blocks every macro enable and write, so every macro fails
+    step("BIST with test_mode high");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_end(ready_during, accepted, -1);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    reg_expect(ADDR_BIST_STATUS, 32'h0000_FF01, "BIST_STATUS after a run with test_mode high");
+    expect_irq_status(32'h2, "IRQ_STATUS after a failing BIST");
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    run_bist_checked("BIST after a failing run");
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+
+    step("BIST request during a job");
+    previous_status = status;
     fork
       begin
         bit aborted;
@@ -340,22 +437,23 @@
       end
       check_packet(1, status);
       begin
-        value = 0;
-        while (!value[0])
-          reg_read(ADDR_STATUS, value);
+        wait_job_open("load of packet 1");
         reg_write(ADDR_BIST_CTRL, 32'h1);
         reg_expect(ADDR_BIST_STATUS, 32'h7, "BIST_STATUS after a request during a job");
         reg_read(ADDR_STATUS, value);
         if (value[1] || !value[0])
           fail($sformatf("STATUS 0x%08h after a refused BIST request", value));
+        reg_expect(ADDR_JOB_STATUS, previous_status[31:0], "JOB_STATUS while the next job runs");
+        reg_expect(ADDR_JOB_STEPS, previous_status[63:32], "JOB_STEPS while the next job runs");
       end
     join
     check_job_registers(status, 2);
     expect_irq_status(32'h1, "IRQ_STATUS after the job with a refused BIST");
     reg_write(ADDR_IRQ_STATUS, 32'h3);
 
-    // load packet during BIST
+    step("load packet during BIST");
     reg_write(ADDR_BIST_CTRL, 32'h1);
+    ready_before = in_ready_high_count;
     fork
       begin
         bit aborted;
@@ -365,8 +463,9 @@
       check_packet(2, status);
       begin
         wait_bist_end(ready_during, accepted, 2);
-        if (accepted != 0)
-          fail($sformatf("%0d beats taken during the BIST run", accepted));
+        if (accepted != 0 || ready_during != ready_before)
+          fail($sformatf("%0d beats taken and s_axis_tready high in %0d cycles during the BIST run",
+                         accepted, ready_during - ready_before));
         reg_expect(ADDR_BIST_STATUS, 32'h3, "BIST_STATUS after a run that held a packet");
       end
     join
@@ -377,90 +476,108 @@
     race_sweep();
   endtask
 
-  // A header and a BIST request reaching the core together
-  task automatic race_sweep();
-    int           refused;
-    int           ran;
-    int           late_runs;
-    real          offset_ns;
+  // A header and a BIST request reaching the core together. The header
+  // is offered offset_ns after the falling apb_clk edge that starts the
+  // request's setup cycle, and is held in LOAD by the builder until the
+  // outcome is known.
+  int race_trials = 0;
+
+  task automatic race_trial(input real offset_ns, output bit outcome_refused);
     logic [31:0]  bist_status;
     logic [31:0]  irq_status;
     logic [31:0]  value;
     logic [128:0] beat;
     logic [127:0] header;
-    bit           outcome_refused;
     real          started_ns;
+    int           trial;
 
-    refused = 0;
-    ran = 0;
-    late_runs = 0;
+    trial = race_trials;
+    race_trials++;
+    step($sformatf("race trial %0d", trial));
     header = header_of(0);
-    for (int trial = 0; trial < 16 && late_runs < 2; trial++) begin
-      offset_ns = 3.0 * trial + real'(next_random(test_rng) % 1000) / 1000.0;
-      reg_write(ADDR_IRQ_STATUS, 32'h3);
-      reg_expect(ADDR_STATUS, {16'(3 + trial), 16'h0}, "STATUS before a race trial");
-      fork
-        begin : request
-          @(negedge apb_clk);
-          reg_write(ADDR_BIST_CTRL, 32'h1);
-        end
-        begin : offer
-          bit aborted;
-          @(negedge apb_clk);
-          #(offset_ns);
-          @(negedge core_clk);
-          send_beats(0, 0, 1, aborted);
-        end
-      join
-
-      // settle: the request is refused, or the run ends and the job opens
-      started_ns = $realtime;
-      forever begin
-        reg_read(ADDR_BIST_STATUS, bist_status);
-        reg_read(ADDR_IRQ_STATUS, irq_status);
-        if (bist_status[2] || irq_status[1])
-          break;
-        if ($realtime - started_ns > 10000.0)
-          fail($sformatf("race trial %0d: the BIST request was neither refused nor run", trial));
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    reg_expect(ADDR_STATUS, {16'(3 + trial), 16'h0}, "STATUS before a race trial");
+    fork
+      begin : request
+        @(negedge apb_clk);
+        reg_write(ADDR_BIST_CTRL, 32'h1);
       end
-      outcome_refused = bist_status[2];
-      if (outcome_refused) begin
-        if (bist_status != 32'h7 || irq_status[1])
-          fail($sformatf("race trial %0d: refused, but BIST_STATUS 0x%08h IRQ_STATUS 0x%08h", trial, bist_status, irq_status));
-        reg_read(ADDR_STATUS, value);
-        if (!value[0] || value[1])
-          fail($sformatf("race trial %0d: refused, but STATUS 0x%08h", trial, value));
-        refused++;
-      end else begin
-        if (bist_status != 32'h3)
-          fail($sformatf("race trial %0d: BIST ran, but BIST_STATUS 0x%08h", trial, bist_status));
-        value = 0;
-        while (!value[0])
-          reg_read(ADDR_STATUS, value);
-        ran++;
-        if (refused > 0)
-          late_runs++;
+      begin : offer
+        bit aborted;
+        @(negedge apb_clk);
+        #(APB_PERIOD_NS + offset_ns);
+        send_beats(0, 0, 1, aborted);
       end
+    join
 
-      // close the job with an early tlast, which gives the status beat alone
-      @(negedge core_clk);
-      s_axis_tdata = in_mem[in_start[0] + 1][127:0];
-      s_axis_tlast = 1'b1;
-      s_axis_tvalid = 1'b1;
-      while (!s_axis_tready)
-        @(negedge core_clk);
-      @(negedge core_clk);
-      s_axis_tvalid = 1'b0;
-      s_axis_tlast = 1'b0;
-      wait_beat(beat);
-      if (!beat[128] || beat[127:96] != TAG || beat[3:0] != header[3:0] || beat[31:16] != header[31:16]
-          || beat[11:8] != 4'b1000)
-        fail($sformatf("race trial %0d: status beat %0d/%h for a packet cut after one beat", trial, beat[128], beat[127:0]));
-      expect_irq_status(outcome_refused ? 32'h1 : 32'h3, $sformatf("race trial %0d: IRQ_STATUS at the end", trial));
-      $display("race trial %0d: header offered %0.1f ns into the request's first cycle, %s",
-               trial, offset_ns - 10.0, pick(outcome_refused, "job first, BIST refused", "BIST first, header waited"));
+    // settle: the request is refused, or the run ends and the job opens
+    started_ns = $realtime;
+    forever begin
+      reg_read(ADDR_BIST_STATUS, bist_status);
+      reg_read(ADDR_IRQ_STATUS, irq_status);
+      if (bist_status[2] || irq_status[1])
+        break;
+      if ($realtime - started_ns > 10000.0)
+        fail($sformatf("race trial %0d: the BIST request was neither refused nor run", trial));
     end
-    $display("race sweep: %0d trials refused, %0d ran BIST first", refused, ran);
+    outcome_refused = bist_status[2];
+    if (outcome_refused) begin
+      if (bist_status != 32'h7 || irq_status[1])
+        fail($sformatf("race trial %0d: refused, but BIST_STATUS 0x%08h IRQ_STATUS 0x%08h", trial, bist_status, irq_status));
+      reg_read(ADDR_STATUS, value);
+      if (!value[0] || value[1])
+        fail($sformatf("race trial %0d: refused, but STATUS 0x%08h", trial, value));
+    end else begin
+      if (bist_status != 32'h3)
+        fail($sformatf("race trial %0d: BIST ran, but BIST_STATUS 0x%08h", trial, bist_status));
+      wait_job_open($sformatf("race trial %0d after the BIST run", trial));
+    end
+
+    // close the job with an early tlast, which gives the status beat alone
+    @(negedge core_clk);
+    s_axis_tdata = in_mem[in_start[0] + 1][127:0];
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    while (!s_axis_tready)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    wait_beat(beat);
+    if (!beat[128] || beat[127:96] != TAG || beat[3:0] != header[3:0] || beat[31:16] != header[31:16]
+        || beat[11:8] != 4'b1000)
+      fail($sformatf("race trial %0d: status beat %0d/%h for a packet cut after one beat", trial, beat[128], beat[127:0]));
+    expect_irq_status(outcome_refused ? 32'h1 : 32'h3, $sformatf("race trial %0d: IRQ_STATUS at the end", trial));
+    $display("race trial %0d: header offered %0.2f ns into the request's setup cycle, %s",
+             trial, offset_ns, pick(outcome_refused, "job first, BIST refused", "BIST first, header waited"));
+  endtask
+
+  // Coarse steps find where the outcome changes, then steps of a third of
+  // a core cycle cover every core_clk edge in between.
+  task automatic race_sweep();
+    real offset_ns;
+    real refused_at;
+    real ran_at;
+    bit  refused;
+
+    refused_at = -1000.0;
+    ran_at = 1000.0;
+    for (int step = 0; step < 16; step++) begin
+      offset_ns = 3.0 * step - 10.0 + real'(next_random(test_rng) % 1000) / 1000.0;
+      race_trial(offset_ns, refused);
+      if (refused) begin
+        refused_at = offset_ns;
+      end else begin
+        ran_at = offset_ns;
+        break;
+      end
+    end
+    if (refused_at < -999.0 || ran_at > 999.0)
+      $display("race sweep: the outcome did not change between %0.2f and %0.2f ns", -10.0, offset_ns);
+    else
+      for (offset_ns = refused_at + core_period_ns / 3.0; offset_ns < ran_at; offset_ns += core_period_ns / 3.0)
+        race_trial(offset_ns, refused);
+    $display("race sweep: %0d trials", race_trials);
   endtask
 
   // Resets
@@ -584,7 +701,7 @@
 
     load_case("small");
 
-    // random start state, then both resets together at the minimum length
+    step("both resets from a random start");
     random_traffic(400);
     both_resets_start();
     port_check_on = 1'b1;
@@ -623,14 +740,14 @@
     expect_irq(1'b1, "DONE after the first job");
     $display("both resets at the minimum length from a random start: job and registers correct");
 
-    // one job finished: each domain alone
+    step("each reset alone after one job");
     reg_write(ADDR_IRQ_STATUS, 32'h1);
     expect_irq(1'b0, "DONE cleared");
     reset_alone_quiet(1'b1, "after one job");
     reset_alone_quiet(1'b0, "after one job");
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
 
-    // two jobs finished: each domain alone
+    step("each reset alone after two jobs");
     run_job(1, 1, status);
     run_job(2, 2, status);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
@@ -639,7 +756,7 @@
     reset_alone_quiet(1'b0, "after two jobs");
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
 
-    // APB reset in mid-load, abandoning a core register read
+    step("APB reset in mid-load");
     fork
       begin
         @(negedge core_clk);
@@ -659,7 +776,7 @@
         wait_apb_cycles(3);
         reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after an APB reset in mid-load");
         reg_read(ADDR_STATUS, value);
-        if (value[6:4] != PHASE_LOAD)
+        if (int'(value[6:4]) != PHASE_LOAD)
           fail($sformatf("STATUS 0x%08h after an APB reset in mid-load", value));
       end
     join
@@ -668,7 +785,7 @@
     expect_irq(1'b0, "DONE with the enable reset");
     $display("APB reset in mid-load: the job went on and finished correctly");
 
-    // core reset in mid-load, accesses during it, a header in the first cycle after it
+    step("core reset in mid-load");
     reg_write(ADDR_IRQ_ENABLE, 32'h3);
     fork
       begin
@@ -716,13 +833,13 @@
     reg_expect(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE kept across a core reset");
     $display("core reset in mid-load, header in the first cycle after it: job correct");
 
-    // apb first, then core
+    step("APB reset, then core reset");
     reg_write(ADDR_IRQ_STATUS, 32'h1);
     reset_alone_quiet(1'b0, "APB then core");
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     reset_alone_quiet(1'b1, "APB then core");
 
-    // core reset in mid-unload, beats flowing
+    step("core reset in mid-unload");
     sink_mode = SINK_RANDOM;
     sink_percent = 50;
     fork
@@ -741,7 +858,7 @@
     run_job(1, 1, status);
     $display("core reset in mid-unload: next job correct");
 
-    // core reset with the prior stream stalled and the builder idle
+    step("core reset under output back-pressure");
     sink_mode = SINK_HOLD;
     fork
       begin
@@ -765,8 +882,63 @@
     run_job(0, 1, status);
     $display("core reset under output back-pressure: ports idle through it, next job correct");
 
-    // core reset in each cycle of a read and of a write
+    step("core reset during register accesses");
     reset_during_access(1'b0);
     reset_during_access(1'b1);
+
+    step("core reset in factor");
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    irq_must_be_low = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        send_packet(1, aborted);
+      end
+      wait_phase(2, 200);
+    join
+    reset_core(RESET_MIN_NS);
+    expect_abandoned("core reset in factor");
+
+    step("core reset in update");
+    fork
+      begin
+        @(negedge core_clk);
+        send_packet(2, aborted);
+      end
+      wait_phase(3, 600);
+    join
+    reset_core(RESET_MIN_NS);
+    expect_abandoned("core reset in update");
+
+    step("core reset in a BIST run");
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_phase(6, 800);
+    reset_core(RESET_MIN_NS);
+    expect_abandoned("core reset in a BIST run");
+    irq_must_be_low = 1'b0;
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after abandoned jobs and a BIST run");
     run_job(1, 1, status);
+  endtask
+
+  // Poll STATUS until PHASE reads phase, then wait some more core cycles
+  task automatic wait_phase(input int phase, input int cycles);
+    logic [31:0] value;
+    real         started_ns;
+    started_ns = $realtime;
+    value = 0;
+    while (int'(value[6:4]) != phase) begin
+      reg_read(ADDR_STATUS, value);
+      if ($realtime - started_ns > 40000.0)
+        fail($sformatf("STATUS never showed PHASE %0d, last 0x%08h", phase, value));
+    end
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic expect_abandoned(input string what);
+    solver_discard();
+    wait_core_settled();
+    wait_apb_cycles(3);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS"});
+    reg_expect(ADDR_BIST_STATUS, 32'h0, {what, ": BIST_STATUS"});
+    check_no_stray_beats(100);
   endtask

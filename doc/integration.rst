@@ -1,0 +1,272 @@
+Alshain-MARG integration notes
+==============================
+
+``marg`` is delivered as one flat hard block. It sits between the Hessian
+builder on its west side and the solver across the channel on its east
+side, and software reaches it over APB from the south. These notes give
+what the block needs from the SoC around it. Packets and registers are
+specified in *Alshain-MARG interface*, and the design itself in
+*Alshain-MARG specification*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Requirement
+   * - ``core_clk``
+     - 1.111 ns
+     - functional clock of everything except the APB registers. Setup is
+       closed at SS 0.63 V 100 C, hold at SS and FF.
+   * - ``apb_clk``
+     - 10 ns
+     - APB and interrupt clock, asynchronous to ``core_clk``
+   * - both, in shift
+     - 10 ns
+     - each clock from its own port
+
+The two clocks need no phase relation. Every signal between
+them goes through the block's own synchronizers and handshakes, and every
+crossing path is bounded by a maximum delay of 1.0 ns in the block's
+constraints. Both clocks must run during any reset. The block's
+constraints carry 33 ps of setup and 8 ps of hold uncertainty for clock
+jitter, and its own tree must hold the skew across its ``core_clk`` sinks
+to 80 ps.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted and
+released at any time, because each is synchronized inside by two
+flip-flops in its own domain. They can be asserted alone or together, in
+either order. Each must be held low for at least 8 ``apb_clk`` cycles
+(80 ns), which covers both synchronizers, a register handshake in flight
+and every pipeline. What each reset does alone is given in *Alshain-MARG
+interface*, section "Resets".
+
+A load packet or prior packet that is cut by ``core_rst_n`` is not
+continued after the reset. The SoC must therefore drive the same reset,
+or one that covers it, into the builder's stream master and the solver's
+stream slave, so that both drop the open packet and traffic restarts with
+a header. Without it a shifted stream could be parsed as a new job.
+
+Streams
+-------
+
+Both streams are AXI4-Stream with ``tdata`` (128 bits), ``tvalid``,
+``tready`` and ``tlast`` only. There is no ``tkeep``, ``tstrb``, ``tuser``
+or ``tid``. The builder must hold ``tvalid``, ``tdata`` and ``tlast``
+until the beat transfers, as AXI4-Stream requires. Every stream input is
+captured straight into a flip-flop, except ``m_axis_tready``, which drives
+the load enables of the output registers directly. The solver must
+therefore deliver ``m_axis_tready`` within its 555 ps budget.
+``s_axis_tready`` and every ``m_axis`` output come from flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 26 40
+
+   * - Interface
+     - Edge
+     - Budget, each way
+     - Driver and load assumed
+   * - load stream ``s_axis_*``
+     - west
+     - 500 ps on ``core_clk``
+     - BUFx2_ASAP7_75t_R, 4 fF
+   * - prior stream ``m_axis_*``
+     - east
+     - 555 ps on ``core_clk``
+     - BUFx2_ASAP7_75t_R, 15 fF
+   * - APB and ``irq_done``
+     - south
+     - 4.0 ns on ``apb_clk``
+     - BUFx2_ASAP7_75t_R, 10 fF
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - south
+     - 2.0 ns
+     - BUFx2_ASAP7_75t_R, 10 fF
+
+Budgets are the time the SoC may use outside the block, counted from the
+mean clock arrival at the block's port registers. In scan shift every
+data port has 2.0 ns and a 10 fF load.
+
+APB and interrupt
+-----------------
+
+The APB slave has a 12-bit byte address, 32-bit data, ``PREADY`` and
+``PSLVERR``, and no ``PPROT`` or ``PSTRB``. Registers in the APB domain
+answer without wait states. Registers in the core domain take four wait
+states, and while the core domain is in reset they answer at once with
+``PSLVERR``. ``irq_done`` is an active-high level from a flip-flop in the
+``apb_clk`` domain. It stays high while an enabled bit of ``IRQ_STATUS``
+is set and falls when software clears that bit by writing 1 to it or
+disables it in ``IRQ_ENABLE``.
+
+Test
+----
+
+In functional operation ``scan_en`` and ``test_mode`` must both be held
+low. ``scan_en`` selects the scan path of every scan flip-flop and is also
+the test enable of every clock gate, so the gates pass the clock while it
+is high. ``test_mode`` blocks every macro chip enable and write, so scan
+never disturbs the macros. The macros are tested by the memory BIST
+instead, started from APB (``BIST_CTRL``).
+
+There are 17 chains. Chains 0 to 15 are clocked by ``core_clk`` and chain
+16 by ``apb_clk``, so no chain mixes clocks. Each chain starts at
+``scan_in[n]`` and ends at ``scan_out[n]``. Both ends are gated with
+``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low. The scan
+flip-flops (SDFH) invert from scan input to output, so the data at
+``scan_out[n]`` is inverted once per flip-flop in the chain. The chains are
+stitched by placement after global placement. Their order and lengths are
+written beside the routed database (``scan_chains.txt``). Before
+stitching, in the RTL and the synthesized netlist, ``scan_out`` is tied
+low.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pins
+     - Ports
+   * - west
+     - 131
+     - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``, from 5 um above the south edge to 5 um below
+       HB0
+   * - east
+     - 131
+     - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``, from 5 um above the south edge to 5 um below
+       DB0
+   * - south
+     - 122
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``, the APB
+       ports, ``irq_done``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``
+       and ``scan_out[16:0]``
+
+The pin placer orders the pins within these ranges, on the flow's default
+layers: M4 for the west and east pins and M5 for the south pins. No pin
+lies on the north edge.
+
+Outline, keep-out and routing layers
+------------------------------------
+
+The die is 231.066 x 177.930 um with its origin at the southwest corner.
+A 30 x 30 um keep-out in the northeast corner (x from 201.066 to
+231.066 um, y from 147.930 to 177.930 um) is left for the SoC's process
+and thermal monitor. It holds no row, cell, pin, routing on M1 to M9 or
+power grid of the block. The block routes signals on M2 to M7, and M8 and
+M9 carry only its power mesh, so no layer is left for SoC routes over the
+block.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on near-solid M8 and
+M9 meshes. Supply enters from bumps on the SoC's 50 um grid, VDD and VSS
+in a checkerboard, which the block expects anchored with a VDD site at
+the centre of the keep-out. That site carries the monitor's own supply and
+is not connected to the block. Every other site feeds the block's rail
+through the M9 straps under its 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - y (um)
+     - x = 16.066
+     - x = 66.066
+     - x = 116.066
+     - x = 166.066 / 216.066
+   * - 162.930
+     - VDD
+     - VSS
+     - VDD
+     - VSS / VDD, monitor
+   * - 112.930
+     - VSS
+     - VDD
+     - VSS
+     - VDD / VSS
+   * - 62.930
+     - VDD
+     - VSS
+     - VDD
+     - VSS / VDD
+   * - 12.930
+     - VSS
+     - VDD
+     - VSS
+     - VDD / VSS
+
+That gives nine VDD and ten VSS feeds. The feed points that sign-off uses
+are generated from the floorplan into ``signoff/marg_sources.toml``. The
+static drop limit of the block is 3% per rail at 1.25 times power-virus
+power. If the SoC adds its own drop above the bumps, the budget has to be
+shared between the two levels.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - View
+     - Source
+     - Today
+   * - GDS
+     - final stage of the flow (``make final``)
+     - not yet built
+   * - LEF
+     - abstract of the final database
+     - not yet built
+   * - Liberty
+     - timing model of the final database
+     - not yet built
+   * - netlist
+     - final stage of the flow
+     - not yet built. The synthesized netlist of the RTL exists, without
+       scan chains.
+   * - SPEF
+     - extraction of the routed database
+     - not yet built
+   * - SDC
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with
+       ``constraints/marg_common.tcl``
+     - written and read by the flow
+
+The Makefile runs the flow stage by stage up to ``make final`` but has no
+target yet that writes the abstract and the timing model or collects the
+views. Every view is built under ``build/`` from the checkout, and none is
+kept in the repository.
+
+Known limitations
+-----------------
+
+* The block is not signed off. The RTL has been synthesized and
+  floorplanned, but it has not yet been placed, routed or timed, so
+  timing, skew, IR drop, the final SLVT share and BIST on the final
+  netlist are all open.
+* The first synthesis has 69,604 logic cells, 34% above the plan's
+  estimate, so the outline above is larger than the 207 x 159 to
+  216 x 166 um that the plan gave. It is fixed at RTL freeze.
+* The SRAM macros have a single typical timing view, which the flow uses
+  at both corners with a 10% derate. Macro timing and macro power are
+  estimates until a characterized view is available.
+* The only IR solve so far ran on a stand-in netlist at the stand-in's
+  outline, not on this design.
+* Mutant testing of the testbench caught 23 of 30 mutants (76.7%)
+  against the 85% that sign-off requires.
+* A memory BIST run leaves the macros' contents undefined, which no job
+  depends on.
