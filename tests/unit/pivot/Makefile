@@ -27,6 +27,7 @@ $(BUILD)/jobs_bad.txt: gen_pivot_jobs.py
 	$(PYTHON) gen_pivot_jobs.py --corrupt $@
 
 $(BUILD)/obj/Vtb_marg_pivot: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
 	  --top-module tb_marg_pivot --Mdir $(BUILD)/obj $(SOURCES)
 

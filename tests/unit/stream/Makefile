@@ -19,9 +19,11 @@ out: $(BUILD)/out/Vtb_stream_out
 	$(BUILD)/out/Vtb_stream_out +seed=$(SEED)
 
 $(BUILD)/in/Vtb_stream_in: tb_stream_in.sv $(RTL)/marg_stream_in.sv $(COMMON)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) $(BUILD)/in --top-module tb_stream_in $(COMMON) $(RTL)/marg_stream_in.sv tb_stream_in.sv
 
 $(BUILD)/out/Vtb_stream_out: tb_stream_out.sv $(RTL)/marg_stream_out.sv $(RTL)/marg_tri_addr.sv $(COMMON)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) $(BUILD)/out --top-module tb_stream_out $(COMMON) $(RTL)/marg_tri_addr.sv $(RTL)/marg_stream_out.sv tb_stream_out.sv
 
 # The package's unused constants are waived in lint.vlt.

@@ -33,12 +33,15 @@ lanes2: $(BUILD)/lanes2/Vtb_update $(BUILD)/case/jobs.txt
 	$(BUILD)/lanes2/Vtb_update +case=$(BUILD)/case +seed=$(SEED)
 
 $(BUILD)/hazard/Vtb_hazard: tb_hazard.sv $(RTL)/marg_hazard.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/hazard --top-module tb_hazard $(RTL)/marg_hazard.sv tb_hazard.sv
 
 $(BUILD)/lanes4/Vtb_update: tb_update.sv $(SOURCES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/lanes4 --top-module tb_update -GLANES=4 $(SOURCES) tb_update.sv
 
 $(BUILD)/lanes2/Vtb_update: tb_update.sv $(SOURCES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/lanes2 --top-module tb_update -GLANES=2 $(SOURCES) tb_update.sv
 
 # The package's unused constants are waived in lint.vlt.
