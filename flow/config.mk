@@ -1,0 +1,66 @@
+# marg on ASAP7, read by the OpenROAD flow scripts as DESIGN_CONFIG
+
+export MARG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(MARG_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = marg
+export DESIGN_NICKNAME = marg
+export NUM_CORES = 8
+
+# sources and constraints
+export VERILOG_FILES := $(shell $(MARG_ROOT)/flow/design_files.py)
+export SDC_FILE = $(MARG_ROOT)/constraints/func.sdc
+export MARG_SDC = $(MARG_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# macros
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners; the macros have a single typical view, so it serves both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# synthesis
+# LVT gives the flops and clock buffers, SLVT serves critical paths. RVT is
+# loaded only because the SDC's port drivers and the RTL's clock gates are RVT
+# cells; flow/stage.sh puts it in DONT_USE_CELLS with DFFHQx4 (the platform
+# overwrites that variable unless it comes from make's command line).
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan; the outline comes from the first synthesis at 52% utilization
+export DIE_AREA = 0 0 231.066 177.930
+export CORE_AREA = 1.08 1.08 229.986 176.850
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+# Repair buffers on long wires and tie cells land over the 84 um macros, and
+# the stock reach of 100 rows cannot bring them back to a row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing; M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

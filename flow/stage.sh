@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Run one flow stage when the content of its inputs has changed.
+# Usage: flow/stage.sh STAGE   (synth, floorplan, place, cts, route, final)
+set -euo pipefail
+
+stage=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${MARG_FLOW_BUILD:-$root/build/flow}
+results=$build/results/asap7/marg/base
+mkdir -p "$build/stamps"
+
+orfs() {
+  make --no-print-directory -C "$FLOW_HOME" \
+    DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$build" FLOW_VARIANT=base \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R" "$@"
+}
+
+common="flow/config.mk flow/design_files.py flow/stage.sh constraints/func.sdc constraints/shift.sdc constraints/marg_common.tcl"
+case $stage in
+  synth)     previous=;          inputs="$common $(cd "$root" && flow/design_files.py | tr ' ' '\n' | sed "s|^$root/||")"
+             steps="clean_synth synth";  result=1_synth.odb;  saved=synth.odb ;;
+  floorplan) previous=synth;     inputs="$common flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl"
+             steps="do-floorplan";       result=2_floorplan.odb; saved=floorplan.odb ;;
+  place)     previous=floorplan; inputs="$common flow/io_pins.tcl flow/scan_stitch.tcl"
+             steps="do-place";           result=3_place.odb;  saved=placed.odb ;;
+  cts)       previous=place;     inputs="$common flow/post_cts.tcl"
+             steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
+  route)     previous=cts;       inputs="$common"
+             steps="do-route";           result=5_route.odb;  saved=route.odb ;;
+  final)     previous=route;     inputs="$common"
+             steps="do-finish";          result=6_final.odb;  saved=final.odb ;;
+  *) echo "unknown stage $stage" >&2; exit 2 ;;
+esac
+
+# The stamp holds a digest of every input file and of the previous stage's stamp.
+digest=$( (cd "$root" && sha256sum $inputs; [ -z "$previous" ] || cat "$build/stamps/$previous") | sha256sum | cut -d' ' -f1)
+stamp=$build/stamps/$stage
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ] && [ -f "$build/$saved" ]; then
+  echo "$stage: inputs unchanged, keeping $build/$saved"
+  exit 0
+fi
+
+rm -f "$stamp"
+orfs $steps
+cp "$results/$result" "$build/$saved"
+[ "$stage" != synth ] || cp "$results/1_2_yosys.v" "$build/synth.v"
+echo "$digest" > "$stamp"

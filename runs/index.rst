@@ -1,0 +1,63 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Area is the
+standard cell area at the stage reached, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`flow_01_standin`
+     - stand-in
+     - detailed placement
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 5,187 at synthesis
+   * - :doc:`flow_02_rtl_synthesis`
+     - RTL
+     - synthesis
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 9,431 at synthesis
+   * - :doc:`flow_03_rtl_placement`
+     - RTL
+     - detailed placement
+     - +45.6 (ideal clocks)
+     - 0
+     - +20.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 10,160
+   * - :doc:`flow_04_early_ir`
+     - RTL
+     - detailed placement
+     - as flow 03
+     - as flow 03
+     - as flow 03
+     - not routed
+     - not routed
+     - VDD 1.59%, VSS 1.70% drop
+   * - :doc:`flow_05_ci`
+     - RTL
+     - detailed placement (not timing-driven)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - utilization 52.1%
