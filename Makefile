@@ -27,4 +27,4 @@ bench-signoff:
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test bench-signoff yosys-bench
+ci: model-test unit-test bench-signoff yosys-bench ci-place
