@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test bench-signoff signoff-early help
+.PHONY: all ci model-test unit-test bench-signoff signoff views help
 
 all: ci
 
@@ -28,3 +28,16 @@ bench-signoff:
 -include tests/yosys_bench.mk
 
 ci: model-test unit-test bench-signoff yosys-bench ci-place
+
+# hand-off views of the routed block
+views: final
+	flow/views.sh
+
+# the whole level from a clean checkout to GDS, then sign-off and the own
+# scripts; takes hours, so it stays out of CI
+signoff: final
+	status=0; \
+	$(SIGNOFF) run signoff/marg.toml --out build/signoff/marg || status=1; \
+	$(MAKE) own-signoff || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
