@@ -86,10 +86,10 @@ yet, or fails, the table says so.
        macros charged 2.0 mW for their access rate; macro clocks gated by
        chip enable; M8 and M9 near-solid meshes; the grid solved with the
        real sources at floorplan.
-     - early static IR solve with the bump map's source points, so far on
-       the stand-in placement only (flow 01: VDD 2.39%, VSS 2.11%);
-       ``signoff ir`` with ``power.sources`` at the first full pass, not
-       yet run
+     - early static IR solve of the placed RTL with the bump map's source
+       points (flow 04: VDD 1.59%, VSS 1.70% against 2.4%, after the M5
+       pitch was halved); ``signoff ir`` with ``power.sources`` at the
+       first full pass
    * - R8
      - The 1.6% limit at clock cells fails at the south root, at buffers at
        the channel tops and at the west port registers' gate.
@@ -104,9 +104,9 @@ yet, or fails, the table says so.
      - serious
      - DB0 and DB1 stand against the east edge below the keep-out; the HB
        row is about 134 um.
-     - floorplan placed at the stand-in's outline (flow 01), and the CI
-       floorplan check (macros inside the die, orientations, no overlap),
-       which also failed as intended on its bad case
+     - the RTL placed on the designed floorplan at 231 x 178 um (flow 03),
+       and the CI floorplan check (macros inside the die, orientations, no
+       overlap), which also failed as intended on its bad case
    * - R10
      - The FMA stage budget of 0.95 ns left out clock-to-output, setup
        and a reset gate in every stage, leaving 0.80 to 0.83 ns.
@@ -115,7 +115,8 @@ yet, or fails, the table says so.
        reset.
      - synthesis timing of each FMA rank at SS (``tests/fma``, worst
        slack 385 ps); placed timing at SS with scan flip-flops, clock
-       gates, OCV and uncertainty on the RTL not yet run
+       gates, OCV and uncertainty (flow 03: WNS +45.6 ps, TNS 0, ideal
+       clocks)
    * - S1
      - ``m_axis_tready`` registered at the pin: the output registers
        cannot know in time whether their beat transferred, so under
