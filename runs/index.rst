@@ -61,3 +61,12 @@ standard cell area at the stage reached, macros excluded.
      - not routed
      - not routed
      - utilization 52.1%
+   * - :doc:`flow_06_cts_trial`
+     - RTL
+     - clock tree and repair
+     - +0.3
+     - 0
+     - +13.3 (13,190 hold buffers)
+     - not routed
+     - not routed
+     - 10,550
