@@ -70,3 +70,12 @@ standard cell area at the stage reached, macros excluded.
      - not routed
      - not routed
      - 10,550
+   * - :doc:`flow_07_route_trial`
+     - RTL
+     - detailed routing, stopped in its second iteration
+     - +1.1 (global route)
+     - 0 (global route)
+     - +15 margin met (15,215 hold buffers)
+     - 0
+     - 30,893 after the first iteration
+     - 10,550 at the tree

@@ -3,97 +3,99 @@
 Alshain-MARG is the marginalization and prior-update unit of a visual-inertial
 odometry chip. It takes the Hessian and gradient of a 96-state sliding window
 as one AXI4-Stream packet, eliminates up to 15 dropped states by Schur
-complement, and streams the prior on the kept states back out. It is one flat
-hardened block, `marg`, in ASAP7 at 900 MHz, with eight SRAM macros.
+complement with LDLT pivoting, and streams the prior on the kept states back
+out. It is one flat hardened block, `marg`, in ASAP7 at 900 MHz, with five
+FP32 FMA units, eight SRAM macros and about 76,000 cells.
 
-**The block is not signed off.** The RTL is complete and passes its testbench,
-but it has not yet been placed, routed or timed.
+**The block is not signed off.** The RTL is complete, passes its testbench
+and is placed on the designed floorplan with setup met. Routing and the full
+sign-off run are the open work.
 
-![Placed layout](runs/flow_01_standin_placed.png)
+![Placed layout](runs/flow_03_rtl_placed.png)
 
-The picture shows the floorplan and placement of the stand-in netlist (flow
-01), not the RTL.
+The picture is the placed RTL of flow 03: the five HB banks along the north
+edge, the keep-out in the northeast corner with the DB pair below it, and GR
+under the HB row.
 
 ## Targets against measured results
 
-| Target | Limit | Measured | Run or record | Status |
-|---|---|---|---|---|
-| Static IR drop, per rail | 3% at 1.25 x power-virus power (2.4% at 1.0 x) | stand-in only: VDD 2.39%, VSS 2.11% | flow 01 (stand-in, typical corner, default activity) | not yet run |
-| IR drop at clock buffers and gates | 2% per rail (1.6% at 1.0 x) | | | not yet run |
-| Skew within core_clk | 80 ps | | | not yet run |
-| SLVT share of cells | at most 28% | 10.8% at synthesis | flow 02 | open |
-| Setup and hold, `func` | closed at SS (setup), SS and FF (hold) | | | not yet run |
-| Setup and hold, `shift` | closed at SS (setup), SS and FF (hold) | | | not yet run |
-| Memory BIST from APB on the final netlist | passes in simulation | passes on the RTL (bench run `apb`) | sign-off bench group | not yet run |
-| Utilization at RTL freeze | 52% | 51.8% at the outline sized from synthesis | flow 02 | open |
-| `pass_cycles` | at most 1,216 | 1,209 | bench runs `keyframe` and `power_virus`, sign-off bench group | met |
-| Logic cells | ceiling 104,000 (estimate 52,000) | 69,604 | flow 02 | met |
+Figures come from the commit that added them (see `git log runs/`), and each
+names its run.
 
-Flow records are in `runs/`, with their table in `runs/index.rst`. The
-sign-off bench group ran `signoff run signoff/marg.toml --only lock,design,bench`
-on the RTL: all ten bench runs pass.
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | bench runs `keyframe`, `power_virus` (sign-off bench group) | met |
+| Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
+| Synthesized cells | at most 104,000 | 76,006 (LANES = 4) | flow 02, `runs/sizing.rst` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` (sign-off mutants group) | met |
+| Coverage (from RTL freeze) | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage group on the RTL | met, not yet in CI |
+| Placed setup at SS, scan, gates, 5% OCV, 33 ps | WNS no worse than -56 ps | +45.6 ps, TNS 0 (ideal clocks) | flow 03 | met |
+| Setup after the clock tree | closed | +0.3 ps, with 13,190 hold buffers | flow 06 | open (hold buffers) |
+| Setup and hold, `func` and `shift`, extracted | closed at SS and FF | not yet run | | open |
+| Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 1.59%, VSS 1.70% at 1.0 x, estimated power | flow 04 (early solve, placed) | open until sign-off |
+| IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | not yet run | | open |
+| Skew within core_clk | 80 ps | not yet run | | open |
+| SLVT share of cells | at most 28% | 4.0% | flow 03 (placed) | met at placement |
+| Utilization at RTL freeze | 52% | 51.4% at the trial outline | flow 03 | open (no freeze yet) |
+| BIST from APB | passes on the final netlist | passes on the RTL | bench run `apb` | open on the netlist |
 
 ## Tools needed
 
-- the installed `signoff` command
-- OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform
-- OpenROAD
-- Yosys with the built-in `read_slang` front end
-- Verilator
-- Icarus Verilog
+- the installed `signoff` command, which is the project's sign-off
+- OpenROAD-flow-scripts (`FLOW_HOME`) with its ASAP7 platform, and OpenROAD
+- Yosys with its built-in `read_slang` front end
+- Verilator 5 and Icarus Verilog
 - KLayout
-- Python 3 with pytest (the model's tests also use numpy)
+- Python 3 with numpy and pytest (`requirements-ci.txt`)
 
 ## How to run
 
-The test command is
+The test command is `.ci/run`. It installs what the checks use and runs
+`make ci`:
 
-```
-.ci/run
-```
-
-which installs the Python packages of `requirements-ci.txt` and runs
-`make ci`: the model's tests (`make model-test`), the unit tests
-(`make unit-test`) and sign-off's function groups (`make bench-signoff`,
-`--only lock,design,bench,mutants`).
-
-Other targets:
-
-| Command | What it does |
+| Part of `make ci` | What it checks |
 |---|---|
-| `make bench` | the ten testbench runs under Verilator, outside sign-off |
-| `make bench-lanes2` | the keyframe job on a two-lane build |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, under `build/flow/` |
-| `make ci-floorplan-check` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | the full run from a clean checkout; not in the Makefile yet |
+| `model-test` | the reference model's own tests |
+| `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
+| `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants` |
+| `yosys-bench` | the ten bench runs on the design as Yosys reads it |
+| `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
+
+Other targets: `make bench` (the bench outside sign-off), `make bench-lanes2`,
+`make synth`, `floorplan`, `place`, `cts`, `route`, `final` (one flow stage
+at a time under `build/flow`), `make own-signoff` (the project's own
+sign-off scripts, `doc/signoff_scripts.rst`), `make views` (GDS, LEF,
+Liberty a corner, netlist, SPEF, SDC into `build/views`) and `make signoff`
+(all of it from a clean checkout, which takes hours and stays out of CI).
 
 ## Status
 
 Closed:
 
-- RTL of every unit at full size, with the reference model, the job vectors
-  and the self-checking testbench.
-- All ten bench runs pass on the RTL in sign-off's bench group, with 99.6% of
-  lines and 99.0% of branches covered.
-- `pass_cycles` is 1,209 with four lanes. A two-lane build gives 2,408, over
-  the bound, so the block keeps four lanes (`runs/sizing.rst`).
-- First synthesis of the RTL and the outline from it (flow 02).
-- Floorplan, power grid, scan swap and stitching, and the early IR solve
-  exercised through placement on a stand-in netlist (flow 01).
+- Specification, interface, integration notes and design review in `doc/`.
+- Bit-exact reference model (`model/`) with 150 tests, and the bench's vectors.
+- Full-size RTL of every unit, with unit tests, and the self-checking bench
+  (ten runs, 4 s together) that passes on the RTL and on the design as Yosys
+  reads it.
+- Constraints for both modes and the flow through placement on the designed
+  floorplan, with scan (16 chains on core_clk, one on apb_clk), the M1 to M9
+  grid and the bump map's source points.
+- Placed timing within the target and the early IR solve under the limit.
 
 Open:
 
-- Mutant score 76.7% (23 of 30 caught) against the 85% that sign-off
-  requires.
-- Placement, clock tree, routing and sign-off of the RTL, and with them
-  timing in both modes, skew, IR drop, the final SLVT share and utilization.
-- Scan-shift and BIST simulation on the final netlist.
-- The die is 231.1 x 177.9 um, larger than the plan's 207 x 159 to
-  216 x 166 um, because the cell count is 34% over the estimate.
-- A Makefile target for the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-  SDC) and `make signoff`. Only the SDC files exist today.
+- Routing, GDS and the full sign-off run in both modes, and the own scripts
+  on the final layout (`make signoff`). A first detailed route was started
+  and had not converged when this README was written (flow 07).
+- The clock tree needs 13,190 hold buffers, mostly on scan links that cross
+  clock-gate branches. The chains are to be ordered by branch, and the
+  macros' clock pins moved onto the register tree.
+- The die is 231 x 178 um, above the plan's 207 x 159 to 216 x 166 um,
+  because the logic cells (69,604) are 34% over the 52,000 estimate. RTL freeze, and
+  with it the final outline and bump points, is not declared.
+- The RTL's assertions fire from a random start state before the reset has
+  reached them. Sign-off's runs start from zero or strip assertions, so no
+  check fails, but the assertions should wait for the reset.
 - Macro timing and power rest on the kit's typical-only SRAM views, so every
   figure that involves the macros is an estimate.
-
-The documents are in `doc/`: the specification, the interface, the
-integration notes and the design review.
+- The hand-off LEF has no supply pins yet.
