@@ -26,7 +26,7 @@ names its run.
 |---|---|---|---|---|
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | bench runs `keyframe`, `power_virus` (sign-off bench group) | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
-| Synthesized cells | at most 104,000 | 76,006 (LANES = 4) | flow 02, `runs/sizing.rst` | met |
+| Synthesized cells | at most 104,000 | 76,006 (LANES = 4) | flow 02 and the sizing record | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` (sign-off mutants group) | met |
 | Coverage (from RTL freeze) | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage group on the RTL | met, not yet in CI |
 | Placed setup at SS, scan, gates, 5% OCV, 33 ps | WNS no worse than -56 ps | +45.6 ps, TNS 0 (ideal clocks) | flow 03 | met |
@@ -64,7 +64,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 Other targets: `make bench` (the bench outside sign-off), `make bench-lanes2`,
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final` (one flow stage
 at a time under `build/flow`), `make own-signoff` (the project's own
-sign-off scripts, `doc/signoff_scripts.rst`), `make views` (GDS, LEF,
+sign-off scripts, described in *Alshain-MARG own sign-off scripts*), `make views` (GDS, LEF,
 Liberty a corner, netlist, SPEF, SDC into `build/views`) and `make signoff`
 (all of it from a clean checkout, which takes hours and stays out of CI).
 
