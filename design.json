@@ -77,6 +77,7 @@
       "+test=pivots",
       "+test=fullrange",
       "+test=padding",
+      "+test=exact",
       "+test=apb",
       "+test=resets",
       "+test=power_virus"

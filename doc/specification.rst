@@ -606,7 +606,7 @@ The top-level testbench in ``tb/`` was written from *Alshain-MARG
 interface*. It drives only the ports, compares every prior beat with the
 model's, checks the AXI4-Stream rules and the padding lanes on every
 beat, and reads the job registers after its jobs. Sign-off's bench
-group runs it on the RTL under Verilator, ten runs by name:
+group runs it on the RTL under Verilator, eleven runs by name:
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +637,10 @@ group runs it on the RTL under Verilator, ten runs by name:
    * - ``padding``
      - the case of review finding R2 (``m = 1``, ``r = 0x3EAAAAAB``), in
        which a padding position and its mirror round differently
+   * - ``exact``
+     - an ``m = 4`` job of exact products with ties, exact zeros and deep
+       cancellations in FACTOR and in every lane, which reach the sticky
+       bit and the normalization shifts that random data leaves alone
    * - ``apb``
      - reset values, read-only and write-only registers, 24 bad
        addresses, the interrupt, BIST runs and refusals, a job during

@@ -6,14 +6,15 @@ import pathlib
 import random
 import struct
 import sys
+from fractions import Fraction
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from marg_model import fp32  # noqa: E402
-from marg_model.job import FmaStats, run_job, run_stream  # noqa: E402
+from marg_model.job import FmaStats, factor, pass_operands, run_job, run_stream, unpack_job  # noqa: E402
 from marg_model.packets import (  # noqa: E402
-    DROP_POSITIONS, KEPT, KEPT_POSITIONS, TAG, build_load_packet, build_load_words,
+    DROP_POSITIONS, KEPT, KEPT_POSITIONS, LANES, TAG, build_load_packet, build_load_words,
     make_header, packet_length, write_hex,
 )
 
@@ -65,6 +66,83 @@ def spd_job(rng, m, job_id):
     gradient = [uniform(rng) for _ in range(KEPT)]
     dropped_gradient = [uniform(rng) for _ in range(m)]
     return build_load_packet(job_id, kept, gradient, dropped, dropped_gradient, coupling)
+
+
+# Exact-arithmetic case
+def exact_value(bits):
+    sign, significand, scale = fp32.decode(bits)
+    return Fraction(-significand if sign else significand) * Fraction(2) ** scale
+
+
+def exact_word(value):
+    """FP32 word of a value that must be exactly representable."""
+    bits = float32(float(value))
+    require(exact_value(bits) == value and fp32.exponent_field(bits) > 0, "%s is not an FP32 value" % value)
+    return bits
+
+
+def representable(value):
+    bits = float32(float(value))
+    return value == 0 or (exact_value(bits) == value and 0 < fp32.exponent_field(bits) < 255)
+
+
+def top_bit(value):
+    """floor(log2(|value|)) of a nonzero fraction."""
+    value = abs(value)
+    position = value.numerator.bit_length() - value.denominator.bit_length()
+    return position if Fraction(2) ** position <= value else position - 1
+
+
+def low_bit(value):
+    """Exponent of the lowest set bit of a nonzero dyadic fraction."""
+    numerator, denominator = abs(value.numerator), value.denominator
+    return (numerator & -numerator).bit_length() - 1 - (denominator.bit_length() - 1)
+
+
+class ExactStats:
+    """What the rounding of each FMA saw, by phase and by update lane.
+
+    Only finite FMAs with a nonzero product are classified. The cancellation
+    depth is the drop from the product's leading bit to the result's, for an
+    addend of the opposite sign.
+    """
+
+    KINDS = ("calls", "sticky_zero", "tie_even", "tie_odd", "zero", "cancel_22_24", "cancel_deep")
+
+    def __init__(self):
+        self.counts = {}
+
+    def add(self, group, a, b, c):
+        counts = self.counts.setdefault(group, dict.fromkeys(self.KINDS, 0))
+        counts["calls"] += 1
+        if not all(fp32.is_finite(word) for word in (a, b, c)):
+            return
+        product = exact_value(a) * exact_value(b)
+        if product == 0:
+            return
+        total = product + exact_value(c)
+        if total == 0:
+            counts["zero"] += 1
+            counts["sticky_zero"] += 1
+            return
+        unit = Fraction(2) ** (top_bit(total) - 23)
+        kept, remainder = divmod(abs(total), unit)
+        if remainder in (0, unit / 2):
+            counts["sticky_zero"] += 1
+        if remainder == unit / 2:
+            counts["tie_odd" if kept % 2 else "tie_even"] += 1
+        if exact_value(c) != 0 and (product < 0) != (exact_value(c) < 0):
+            depth = top_bit(product) - top_bit(total)
+            if 22 <= depth <= 24:
+                counts["cancel_22_24"] += 1
+            elif depth > 24:
+                counts["cancel_deep"] += 1
+
+    def fma(self, group):
+        def counted(a, b, c):
+            self.add(group, a, b, c)
+            return fp32.fma(a, b, c)
+        return counted
 
 
 # Case writer
@@ -314,6 +392,143 @@ def padding():
     return case
 
 
+# Coupling columns below PLANTED carry pass 2 only; the rest carry passes 0, 1 and 3
+PLANTED = 40
+FEW_BITS = [Fraction(value) for value in ("1", "3/2", "3", "3/4", "5/4", "5", "7/8", "7", "1/2", "2")]
+MANY_BITS = [1 + Fraction(1, 2**23), 1 + Fraction(3, 2**23), Fraction(3, 2) + Fraction(1, 2**22),
+             1 + Fraction(5, 2**22)]
+PLANT_KINDS = ("tie_even", "cancel_22", "tie_odd", "cancel_23", "zero", "cancel_24", "plain")
+
+
+def plant(product, kind, rng):
+    """Addend that gives the chosen rounding case with this exact product."""
+    sign = 1 if product > 0 else -1
+    top = top_bit(product)
+    low = low_bit(product)
+    if top - low >= 24:
+        return -exact_value(float32(float(product)))
+    if kind.startswith("tie"):
+        addend = sign * Fraction(2) ** (low + 24)
+        kept = (abs(addend + product) - Fraction(2) ** low) / Fraction(2) ** (low + 1)
+        if kept % 2 != (kind == "tie_odd"):
+            addend += sign * Fraction(2) ** (low + 1)
+        return addend
+    if kind.startswith("cancel"):
+        for depth in range(int(kind[-2:]), 0, -1):
+            addend = -product + sign * Fraction(2) ** (top - depth)
+            if representable(addend):
+                return addend
+    if kind == "zero":
+        return -product
+    return sign * rng.choice(FEW_BITS) * Fraction(2) ** (top + rng.randint(-3, 3))
+
+
+def exact_job(rng, job_id):
+    m = 4
+
+    # Pivots 2, 4 - 2^-22, 1 and 1/2 after elimination. D[1][0] has 24
+    # significant bits, so step 0 multiplies full-width significands.
+    dropped = [[0] * m for _ in range(m)]
+    entries = {(0, 0): Fraction(2), (1, 0): 1 + Fraction(1, 2**23), (1, 1): Fraction(9, 2),
+               (2, 2): Fraction(1), (3, 2): Fraction(1, 2), (3, 3): Fraction(3, 4)}
+    for (i, t), value in entries.items():
+        dropped[i][t] = dropped[t][i] = exact_word(value)
+    dropped_gradient = [exact_word(value) for value in (Fraction(3), Fraction(-5, 4), Fraction(1, 2), Fraction(7))]
+
+    # Planted columns: row 3 is half of row 2, so FACTOR cancels it to zero
+    coupling = [[0] * KEPT for _ in range(m)]
+    scales = {}
+    for s in range(PLANTED):
+        value = MANY_BITS[s % 4] if s >= PLANTED - 8 else rng.choice(FEW_BITS)
+        value *= rng.choice((1, -1)) * Fraction(2) ** rng.randint(-2, 2)
+        scales[s] = value
+        coupling[2][s] = exact_word(value)
+        coupling[3][s] = exact_word(value / 2)
+
+    # Other columns. Step 0 adds -(1/2 + 2^-24) times row 0 to row 1, and each
+    # of the first four groups of four columns gives it one rounding case.
+    factor_plants = [(1, -1), (1, -(1 + Fraction(1, 2**23))), (2, 1),
+                     (2 + Fraction(1, 2**22), 1 + Fraction(1, 2**22))]
+    for s in range(PLANTED, KEPT):
+        block = (s - PLANTED) // 4
+        if block < len(factor_plants):
+            first, second = factor_plants[block]
+        else:
+            first, second = rng.choice(FEW_BITS + [0]), rng.choice(FEW_BITS)
+        coupling[0][s] = exact_word(first) if first else 0
+        coupling[1][s] = exact_word(second * rng.choice((1, -1)) if block >= len(factor_plants) else second)
+        coupling[3][s] = exact_word(rng.choice(FEW_BITS) * rng.choice((1, -1)))
+
+    # Kept block: planted pairs take the addend of their case, the rest small values
+    kept = [[0] * KEPT for _ in range(KEPT)]
+    turn = [0] * LANES
+    for i in range(KEPT):
+        for c in range(i + 1):
+            if i < PLANTED:
+                lane = c % LANES
+                kind = PLANT_KINDS[turn[lane] % len(PLANT_KINDS)]
+                turn[lane] += 1
+                value = plant(scales[i] * -scales[c], kind, rng)
+            else:
+                value = rng.choice(FEW_BITS) * rng.choice((1, -1)) * Fraction(2) ** rng.randint(-4, 4)
+            kept[i][c] = kept[c][i] = exact_word(value) if value else 0
+    gradient = [exact_word(rng.choice(FEW_BITS) * rng.choice((1, -1))) for _ in range(KEPT)]
+    return build_load_packet(job_id, kept, gradient, dropped, dropped_gradient, coupling)
+
+
+def exact_stats(beats, m):
+    """ExactStats of FACTOR and of the kept lanes of every UPDATE pass."""
+    stats = ExactStats()
+    kept_words, _, dropped, dropped_gradient, coupling = unpack_job(beats, m)
+    reciprocals = factor(m, dropped, dropped_gradient, coupling, stats.fma("factor"))
+    for _, row, v, _ in pass_operands(reciprocals, dropped_gradient, coupling):
+        for (i, k), word in zip(KEPT_POSITIONS, kept_words):
+            for lane in range(LANES):
+                if 4 * k + lane <= i:
+                    stats.add("lane %d" % lane, row[i], v[4 * k + lane], word[lane])
+                word[lane] = fp32.fma(row[i], v[4 * k + lane], word[lane])
+    return stats
+
+
+def exact():
+    """Exact products, ties and deep cancellations in FACTOR and in every lane.
+
+    Every operand has few significant bits or is one of a few 24-bit values,
+    and the pivots after elimination are powers of two except the second.
+    Pass 2 alone reaches the kept pairs among the first 40 states, and each
+    of those is given the addend of a tie, a cancellation or an exact zero.
+    """
+    case = Case("exact")
+    rng = random.Random(109)
+    beats = exact_job(rng, 0x9001)
+    (info,) = case.add(beats)
+    require(info["passes"] == 4 and info["nonfinite"] == 0, "exact job is not clean")
+    model_stats = FmaStats()
+    run_job(beats, model_stats)
+    require(sum(model_stats.nonfinite.values()) + sum(model_stats.flushed.values()) == 0,
+            "exact job has a non-finite or flushed FMA result")
+    stats = exact_stats(beats, 4)
+    groups = ["factor"] + ["lane %d" % lane for lane in range(LANES)]
+    for group in groups:
+        counts = stats.counts[group]
+        for kind in ("sticky_zero", "tie_even", "tie_odd", "cancel_22_24", "cancel_deep"):
+            require(counts[kind] > 0, "exact: no %s in %s" % (kind, group))
+    case.notes += [
+        "FMA rounding cases, FACTOR and the kept lanes of UPDATE (lane l is column 4k + l).",
+        "Sticky zero counts exact results and ties. Cancellation depth is the drop",
+        "from the product's leading bit to the result's. No FMA result is non-finite or flushed.",
+        "",
+        "%-8s %6s %6s %9s %8s %5s %12s %10s" % (
+            "group", "calls", "sticky0", "tie even", "tie odd", "zero", "depth 22-24", "depth >24"),
+    ]
+    for group in groups:
+        counts = stats.counts[group]
+        case.notes.append("%-8s %6d %6d %9d %8d %5d %12d %10d" % (
+            group, counts["calls"], counts["sticky_zero"], counts["tie_even"], counts["tie_odd"],
+            counts["zero"], counts["cancel_22_24"], counts["cancel_deep"]))
+    return case
+
+
 CASES = {
     "keyframe": keyframe,
     "small": small,
@@ -323,6 +538,7 @@ CASES = {
     "power_virus": power_virus,
     "errors": errors,
     "padding": padding,
+    "exact": exact,
 }
 
 

@@ -799,7 +799,7 @@
              test_name, seed, core_period_ns, apb_offset_ns, LANES);
 
     case (test_name)
-      "keyframe", "fullrange", "padding", "power_virus": watchdog_ns = 120000.0;
+      "keyframe", "fullrange", "padding", "exact", "power_virus": watchdog_ns = 120000.0;
       "landmarks", "errors", "pivots", "backpressure": watchdog_ns = 250000.0;
       default: watchdog_ns = 200000.0;
     endcase
@@ -817,6 +817,7 @@
       "pivots": test_case_plain("pivots");
       "fullrange": test_case_plain("fullrange");
       "padding": test_case_plain("padding");
+      "exact": test_case_plain("exact");
       "apb": test_apb();
       "resets": test_resets();
       "power_virus": test_power_virus();
