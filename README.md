@@ -27,7 +27,7 @@ names its run.
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | bench runs `keyframe`, `power_virus` (sign-off bench group) | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
 | Synthesized cells | at most 104,000 | 76,006 (LANES = 4) | flow 02 and the sizing record | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` (sign-off mutants group) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants group with bench run `exact` | met |
 | Coverage (from RTL freeze) | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage group on the RTL | met, not yet in CI |
 | Placed setup at SS, scan, gates, 5% OCV, 33 ps | WNS no worse than -56 ps | +45.6 ps, TNS 0 (ideal clocks) | flow 03 | met |
 | Setup after the clock tree | closed | +0.3 ps, with 13,190 hold buffers | flow 06 | open (hold buffers) |
@@ -58,7 +58,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants` |
-| `yosys-bench` | the ten bench runs on the design as Yosys reads it |
+| `yosys-bench` | the eleven bench runs on the design as Yosys reads it |
 | `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
 
 Other targets: `make bench` (the bench outside sign-off), `make bench-lanes2`,
@@ -75,7 +75,7 @@ Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model (`model/`) with 150 tests, and the bench's vectors.
 - Full-size RTL of every unit, with unit tests, and the self-checking bench
-  (ten runs, 4 s together) that passes on the RTL and on the design as Yosys
+  (eleven runs, about 7 s together) that passes on the RTL and on the design as Yosys
   reads it.
 - Constraints for both modes and the flow through placement on the designed
   floorplan, with scan (16 chains on core_clk, one on apb_clk), the M1 to M9
