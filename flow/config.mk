@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.62
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

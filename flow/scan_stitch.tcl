@@ -1,6 +1,7 @@
-# Stitch the scan flops into chains by placement: 16 on core_clk, one on apb_clk.
-# Each chain climbs one half of a vertical strip and comes down the other, so
-# both ends sit near the south pins. No chain ends on a synchronizer's first stage.
+# Stitch the scan flops into chains: 16 on core_clk, one on apb_clk.
+# Flops are ordered by clock-gate branch and then by location inside a branch,
+# so that a QN to SI link rarely joins two branches whose skew it would have to
+# absorb. No chain ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,13 +36,75 @@ proc gate_cell {block master name a_net b_net y_net location} {
   return $gate
 }
 
-# order flops in a strip: up the west half, down the east half
-proc strip_order {flops} {
-  set by_x [lsort -real -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-  return [concat $up $down]
+# The clock gate whose GCLK reaches a flop, through buffers and inverters;
+# a flop on the ungated clock gets the clock's own name.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return [$driver getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "scan stitch: clock of [$inst getName] passes [$driver getName] ([$master getName])"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "scan stitch: [$inst getName] has no clock net"
+}
+
+# Within a branch the flops run in vertical strips, up one and down the next.
+# The strip count keeps a strip's climb and its steps across about equal.
+proc branch_order {flops} {
+  set xs [lmap item $flops {lindex $item 1}]
+  set ys [lmap item $flops {lindex $item 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  set strips [expr {max(1, round(sqrt([llength $flops] * $width / (3.0 * $height))))}]
+  set keyed {}
+  foreach item $flops {
+    set strip [expr {min($strips - 1, int(($strips * ([lindex $item 1] - $x_min)) / $width))}]
+    set y [lindex $item 2]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $item]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# Branches follow each other from west to east by their mean x.
+proc clock_order {flops} {
+  set branches [dict create]
+  foreach item $flops {
+    dict lappend branches [lindex $item 4] $item
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members])}]
+    lappend keyed [list $mean $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[branch_order [lindex $entry 1]]
+  }
+  return $order
 }
 
 set core_names [register_names core_clk]
@@ -54,7 +117,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   lassign [$inst getLocation] x y
-  set entry [list $inst $x $y [string match *sync_meta* $name]]
+  set entry [list $inst $x $y [string match *sync_meta* $name] [clock_branch $inst]]
   set on_core [dict exists $core_names $name]
   set on_apb [dict exists $apb_names $name]
   if {$on_core && !$on_apb} {
@@ -67,17 +130,18 @@ foreach inst [$block getInsts] {
 }
 
 set chains {}
-set by_x [lsort -real -index 1 $core_flops]
-set count [llength $by_x]
+set core_order [clock_order $core_flops]
+set count [llength $core_order]
 for {set chain 0} {$chain < 16} {incr chain} {
   set first [expr {$chain * $count / 16}]
   set last [expr {($chain + 1) * $count / 16 - 1}]
-  lappend chains [list $chain core_clk [strip_order [lrange $by_x $first $last]]]
+  lappend chains [list $chain core_clk [lrange $core_order $first $last]]
 }
-lappend chains [list 16 apb_clk [strip_order $apb_flops]]
+lappend chains [list 16 apb_clk [clock_order $apb_flops]]
 
+set crossings 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report "# chain clock length first last (each SDFH inverts: QN = !SI)"
+puts $report "# chain clock length branch_crossings first last (each SDFH inverts: QN = !SI)"
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach entry $chains {
   lassign $entry chain clock flops
@@ -99,6 +163,13 @@ foreach entry $chains {
   }
 
   set insts [lmap item $flops {lindex $item 0}]
+  set branch_crossings 0
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    if {[lindex $flops $k 4] ne [lindex $flops [expr {$k - 1}] 4]} {
+      incr branch_crossings
+    }
+  }
+  incr crossings $branch_crossings
   set head [lindex $insts 0]
   set tail [lindex $insts end]
 
@@ -131,7 +202,7 @@ foreach entry $chains {
     odb::dbNet_destroy $tied_net
   }
 
-  puts $report [format "%2d %-8s %5d %s %s" $chain $clock [llength $insts] [$head getName] [$tail getName]]
+  puts $report [format "%2d %-8s %5d %3d %s %s" $chain $clock [llength $insts] $branch_crossings [$head getName] [$tail getName]]
   puts $order "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\]"
   foreach inst $insts {
     puts $order "  [$inst getName]"
@@ -139,4 +210,4 @@ foreach entry $chains {
 }
 close $report
 close $order
-puts "scan stitch: [llength $core_flops] core_clk and [llength $apb_flops] apb_clk flops in [llength $chains] chains"
+puts "scan stitch: [llength $core_flops] core_clk and [llength $apb_flops] apb_clk flops in [llength $chains] chains, $crossings links across clock-gate branches"

@@ -23,7 +23,7 @@ case $stage in
              steps="do-floorplan";       result=2_floorplan.odb; saved=floorplan.odb ;;
   place)     previous=floorplan; inputs="$common flow/io_pins.tcl flow/scan_stitch.tcl"
              steps="do-place";           result=3_place.odb;  saved=placed.odb ;;
-  cts)       previous=place;     inputs="$common flow/post_cts.tcl"
+  cts)       previous=place;     inputs="$common flow/pre_cts.tcl flow/post_cts.tcl"
              steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
   route)     previous=cts;       inputs="$common"
              steps="do-route";           result=5_route.odb;  saved=route.odb ;;

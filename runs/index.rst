@@ -79,3 +79,12 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 30,893 after the first iteration
      - 10,550 at the tree
+   * - :doc:`flow_08_scan_order`
+     - RTL
+     - clock tree and repair
+     - +30.3
+     - 0
+     - +15.0 (1,370 hold cells)
+     - not routed
+     - not routed
+     - 10,687 after repair
