@@ -30,11 +30,11 @@ names its run.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants group with bench run `exact` | met |
 | Coverage (from RTL freeze) | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage group on the RTL | met, not yet in CI |
 | Placed setup at SS, scan, gates, 5% OCV, 33 ps | WNS no worse than -56 ps | +45.6 ps, TNS 0 (ideal clocks) | flow 03 | met |
-| Setup after the clock tree | closed | +0.3 ps, with 13,190 hold buffers | flow 06 | open (hold buffers) |
+| Setup and hold after the clock tree | closed | setup +30.3 ps (SS), +244.4 ps (FF); hold +15 ps; 1,370 hold cells | flow 08 (placement parasitics) | met before routing |
 | Setup and hold, `func` and `shift`, extracted | closed at SS and FF | not yet run | | open |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 1.59%, VSS 1.70% at 1.0 x, estimated power | flow 04 (early solve, placed) | open until sign-off |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | not yet run | | open |
-| Skew within core_clk | 80 ps | not yet run | | open |
+| Skew within core_clk | 80 ps over every sink | 52 ps between flops; 400 ps with clock-gate and macro pins | flow 08, `scripts/clock_skew.py` | open |
 | SLVT share of cells | at most 28% | 4.0% | flow 03 (placed) | met at placement |
 | Utilization at RTL freeze | 52% | 51.4% at the trial outline | flow 03 | open (no freeze yet) |
 | BIST from APB | passes on the final netlist | passes on the RTL | bench run `apb` | open on the netlist |
@@ -85,11 +85,13 @@ Closed:
 Open:
 
 - Routing, GDS and the full sign-off run in both modes, and the own scripts
-  on the final layout (`make signoff`). A first detailed route was started
-  and had not converged when this README was written (flow 07).
-- The clock tree needs 13,190 hold buffers, mostly on scan links that cross
-  clock-gate branches. The chains are to be ordered by branch, and the
-  macros' clock pins moved onto the register tree.
+  on the final layout (`make signoff`). A first detailed route, on the
+  tree before flow 08, was stopped after its first iteration with 30,893
+  violations (flow 07).
+- Skew over every core_clk sink is 400 ps, because the clock gates' own
+  clock pins sit early in the tree and the macros are placed for their
+  input hold; between flops it is 52 ps (flow 08). The tree still needs
+  1,370 hold cells, most on logic into D pins and macro inputs.
 - The die is 231 x 178 um, above the plan's 207 x 159 to 216 x 166 um,
   because the logic cells (69,604) are 34% over the 52,000 estimate. RTL freeze, and
   with it the final outline and bump points, is not declared.
