@@ -18,16 +18,16 @@ unit-test:
 	  if [ -f $$unit/Makefile ] && [ "$$unit" != "tests/unit/cells/" ]; then $(MAKE) -C $$unit || exit 1; fi; \
 	done
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:
-	$(SIGNOFF) run signoff/marg.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/marg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 -include flow/flow.mk
 -include tests/bench.mk
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test bench-signoff yosys-bench ci-place
+ci: model-test unit-test bench-signoff bench-random yosys-bench ci-place
 
 # hand-off views of the routed block
 views: final

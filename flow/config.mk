@@ -38,9 +38,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# floorplan; the outline comes from the first synthesis at 52% utilization
-export DIE_AREA = 0 0 231.066 177.930
-export CORE_AREA = 1.08 1.08 229.986 176.850
+# floorplan; the RTL-freeze outline: flow/outline.py on the synthesis of the
+# frozen RTL, at 52% utilization over the core less the keep-out, aspect 1.3
+export DIE_AREA = 0 0 231.174 177.930
+export CORE_AREA = 1.08 1.08 230.094 176.850
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 1.08

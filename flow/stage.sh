@@ -25,7 +25,7 @@ case $stage in
              steps="do-place";           result=3_place.odb;  saved=placed.odb ;;
   cts)       previous=place;     inputs="$common flow/pre_cts.tcl flow/post_cts.tcl"
              steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
-  route)     previous=cts;       inputs="$common"
+  route)     previous=cts;       inputs="$common flow/pre_global_route.tcl"
              steps="do-route";           result=5_route.odb;  saved=route.odb ;;
   final)     previous=route;     inputs="$common"
              steps="do-finish";          result=6_final.odb;  saved=final.odb ;;

@@ -185,9 +185,16 @@ module marg_bank_if (
     end
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // every word stream must run in address order for the counters
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(up_rd_valid && !up_rd_gr) || word_at(read_place) == up_rd_word) else $error("update read out of order");
       assert (!up_wr_valid || word_at(write_place) == up_wr_word) else $error("update write out of order");
       assert (!tri_take || word_at(load_place) == ld_index) else $error("load word out of order");

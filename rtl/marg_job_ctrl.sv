@@ -426,9 +426,16 @@ module marg_job_ctrl
     endcase
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (~rst && reset_seen) begin
       assert (~(pass_start | pass_end) | (phase == PHASE_UPDATE)) else $error("pass pulse outside the update phase");
       assert (~((hdr_valid | hdr_error) & (phase != PHASE_IDLE))) else $error("header taken while a job is open");
     end

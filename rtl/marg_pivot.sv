@@ -969,9 +969,16 @@ module marg_pivot (
     end
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // Invariants of the schedule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(write_back && (ld_accept || read_request))) else $error("marg_pivot: DB write-back meets another access");
       assert (!(ld_accept && read_request)) else $error("marg_pivot: DB load meets a read");
       assert (!(factor_read && stream_read)) else $error("marg_pivot: FACTOR and UPDATE reads in one cycle");

@@ -72,8 +72,15 @@ module marg_reg_xfer (
     end
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
   always_ff @(posedge apb_clk) begin
-    if (~apb_rst) begin
+    if (apb_rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (~apb_rst && reset_seen) begin
       assert (~(request & pending)) else $error("register request while one is pending");
     end
   end

@@ -267,9 +267,16 @@ module marg_stream_in
     end
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // the pin register is reloaded whenever ready is high
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(s_axis_tready && pin_held_next)) else $error("stream_in: pin register overwritten while it holds a beat");
     end
   end

@@ -184,9 +184,16 @@ module marg_stream_out (
     end
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(push && fill == 3'(DEPTH) && !pop)) else $error("stream_out: FIFO overrun");
       assert (!(ob_valid && in_flight == 3'd0)) else $error("stream_out: beat returned with no read in flight");
       assert (!(load_status && !in_gradient && tri_word != 11'd0)) else $error("stream_out: status beat inside the triangle beats");

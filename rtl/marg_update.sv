@@ -436,9 +436,16 @@ module marg_update #(
     assign up_gr_wr_data = {held[1], held[0]};
   end
 
+  // The invariants hold only after a reset, so a random start state
+  // (simulation without reset values) does not fire them.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // schedule invariants
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(state != IDLE && rd_stall)) else $error("update stalled");
       assert (!(up_rd_valid && scal_empty)) else $error("scal FIFO empty when the schedule needs a word");
       assert (!(vec_use && vec_empty)) else $error("vec FIFO empty when the schedule needs a word");

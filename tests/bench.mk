@@ -20,7 +20,7 @@ BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_THREADS) --timescale 1
 # way. Verilator's own closing lines start with "- " and are skipped.
 BENCH_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|%Fatal' $(1)
 
-.PHONY: bench bench-build bench-lanes2 bench-lint
+.PHONY: bench bench-build bench-lanes2 bench-lint bench-random
 
 bench-build: $(BENCH_DIR)/obj/Vmarg_tb
 
@@ -52,6 +52,25 @@ bench: $(BENCH_DIR)/obj/Vmarg_tb
 bench-run-%: $(BENCH_DIR)/obj/Vmarg_tb
 	@$(BENCH_DIR)/obj/Vmarg_tb +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
 	if $(call BENCH_JUDGE,$(BENCH_DIR)/$*.log); then echo "PASS $*"; else echo "FAIL $* (see $(BENCH_DIR)/$*.log)"; exit 1; fi
+
+# Every run again from a random start state: registers and memories without a
+# reset value start at random bits (Verilator's unique X values), for three
+# seeds. No assertion may fire before or after the reset.
+BENCH_SEEDS ?= 1 2 3
+$(BENCH_DIR)/random/Vmarg_tb: tb/marg_tb.sv $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)/random
+	$(BENCH_VERILATOR) --x-assign unique --x-initial unique --top-module marg_tb -Mdir $(BENCH_DIR)/random -o Vmarg_tb \
+		$(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) tb/marg_tb.sv > $(BENCH_DIR)/random.build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/random.build.log; exit 1; }
+
+bench-random: $(BENCH_DIR)/random/Vmarg_tb
+	@failed=0; \
+	for seed in $(BENCH_SEEDS); do for test in $(BENCH_TESTS); do \
+		log=$(BENCH_DIR)/random/$$test.$$seed.log; \
+		$(BENCH_DIR)/random/Vmarg_tb +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		if $(call BENCH_JUDGE,$$log); then printf 'PASS %-14s seed %s\n' $$test $$seed; \
+		else printf 'FAIL %-14s seed %s  %s\n' $$test $$seed "$$(grep -m1 -E 'BENCH FAIL|%Error|%Fatal' $$log)"; failed=1; fi; \
+	done; done; exit $$failed
 
 # The keyframe job on a two-lane build, outside sign-off
 $(BENCH_DIR)/lanes2/Vmarg_tb_lanes2: tests/lanes2/marg_tb_lanes2.sv $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
