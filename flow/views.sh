@@ -1,30 +1,75 @@
 #!/usr/bin/env bash
-# Hand-off views of the routed block into build/views: GDS, LEF, Liberty a
-# corner, netlist, SPEF and SDC. Each Liberty view is written in a session of
-# its own, because with several corners loaded the fast view takes the slow
-# corner's delays.
+# Hand-off views of the routed block: flow/views.sh [gds netlist spef lib lef]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=${MARG_RESULTS:-$root/build/flow/results/asap7/marg/base}
-work=$(cd "$results/../../../.." && pwd)
-views=$root/build/views
-mkdir -p "$views"
+views=${MARG_VIEWS_DIR:-$root/build/views}
+odb=${MARG_VIEWS_ODB:-$results/6_final.odb}
+# The views take the functional mode's constraints. The flow's own SDC
+# leaves the scan enable free and is not for a parent.
+sdc=${MARG_VIEWS_SDC:-$root/constraints/func.sdc}
+# ASAP7 has one set of extraction rules, so both corners read the flow's
+# single SPEF. An empty MARG_VIEWS_SPEF estimates parasitics from placement,
+# for trials on a database that is not routed yet.
+spef=${MARG_VIEWS_SPEF-$results/6_final.spef}
+selected=${*:-gds netlist spef lib lef}
 
-for file in 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do
-  if [ ! -s "$results/$file" ]; then
-    echo "views: $results/$file is missing" >&2
-    exit 1
-  fi
-done
-cp "$results/6_final.gds" "$views/marg.gds"
-cp "$results/6_final.v" "$views/marg.v"
-cp "$results/6_final.sdc" "$views/marg.sdc"
-cp "$results/6_final.spef" "$views/marg.spef"
+fail() {
+  echo "views: $*" >&2
+  exit 1
+}
 
-for corner in slow fast; do
-  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work" FLOW_VARIANT=base \
-    CORNERS="$corner" do-generate_abstract > "$views/abstract_$corner.log" 2>&1
-  cp "$results/marg_$corner.lib" "$views/marg_$corner.lib"
+need() {
+  for file in "$@"; do
+    [ -s "$file" ] || fail "$file is missing"
+  done
+}
+
+# inputs of every selected view, before anything is written
+for view in $selected; do
+  case $view in
+    gds) need "$results/6_final.gds" ;;
+    netlist) need "$results/6_final.v" ;;
+    spef) need "$results/6_final.spef" ;;
+    lib) need "$odb" "$sdc"; [ -z "$spef" ] || need "$spef" ;;
+    lef) need "$odb" ;;
+    *) echo "views: unknown view $view" >&2; exit 2 ;;
+  esac
 done
-cp "$results/marg.lef" "$views/marg.lef"
+command -v openroad > /dev/null || fail "openroad is not on the path"
+mkdir -p "$views/logs"
+
+for view in $selected; do
+  case $view in
+    gds) cp "$results/6_final.gds" "$views/marg.gds" ;;
+    netlist) cp "$results/6_final.v" "$views/marg.v" ;;
+    spef) cp "$results/6_final.spef" "$views/marg.spef" ;;
+
+    lib)
+      for corner in slow fast; do
+        key=${corner^^}_LIB_FILES
+        libs=$(make --no-print-directory -s -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" \
+          WORK_HOME="$root/build/flow" FLOW_VARIANT=base "print-$key" | sed -n "s/^$key: //p")
+        [ -n "$libs" ] || fail "no $corner corner libraries"
+        log=$views/logs/lib_$corner.log
+        MARG_ROOT=$root PLATFORM_DIR=$FLOW_HOME/platforms/asap7 MARG_VIEWS_CORNER=$corner MARG_VIEWS_LIBS=$libs \
+          MARG_VIEWS_ODB=$odb MARG_VIEWS_SDC=$sdc MARG_VIEWS_SPEF=$spef MARG_VIEWS_OUT=$views MARG_VIEWS_WORK=$views/logs \
+          openroad -no_init -threads 4 -exit "$root/flow/views.tcl" > "$log" 2>&1 ||
+          fail "the $corner Liberty view failed, see $log"
+        grep '^views:' "$log"
+      done
+      # the constraints as the slow view read them, without drivers
+      cp "$views/logs/marg_slow_read.sdc" "$views/marg_func.sdc"
+      ;;
+
+    lef)
+      log=$views/logs/lef.log
+      MARG_VIEWS_ODB=$odb MARG_VIEWS_LEF=$views/marg.lef \
+        openroad -no_init -threads 4 -exit "$root/flow/views_lef.tcl" > "$log" 2>&1 ||
+        fail "the LEF failed, see $log"
+      grep '^views:' "$log"
+      "$root/flow/views_lef.py" "$views/marg.lef" || fail "$views/marg.lef is not a usable abstract"
+      ;;
+  esac
+done
 ls -l "$views"
