@@ -10,8 +10,8 @@ export NUM_CORES = 8
 
 # sources and constraints
 export VERILOG_FILES := $(shell $(MARG_ROOT)/flow/design_files.py)
-export SDC_FILE = $(MARG_ROOT)/constraints/func.sdc
-export MARG_SDC = $(MARG_ROOT)/constraints/func.sdc
+export SDC_FILE = $(MARG_ROOT)/constraints/flow.sdc
+export MARG_SDC = $(MARG_ROOT)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # macros
@@ -69,3 +69,6 @@ export SETUP_SLACK_MARGIN = 0
 # routing; M8 and M9 carry only the power mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

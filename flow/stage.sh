@@ -15,7 +15,7 @@ orfs() {
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R" "$@"
 }
 
-common="flow/config.mk flow/design_files.py flow/stage.sh constraints/func.sdc constraints/shift.sdc constraints/marg_common.tcl"
+common="flow/config.mk flow/design_files.py flow/stage.sh constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/marg_common.tcl"
 case $stage in
   synth)     previous=;          inputs="$common $(cd "$root" && flow/design_files.py | tr ' ' '\n' | sed "s|^$root/||")"
              steps="clean_synth synth";  result=1_synth.odb;  saved=synth.odb ;;
@@ -27,8 +27,8 @@ case $stage in
              steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
   route)     previous=cts;       inputs="$common flow/pre_global_route.tcl"
              steps="do-route";           result=5_route.odb;  saved=route.odb ;;
-  final)     previous=route;     inputs="$common"
-             steps="do-finish";          result=6_final.odb;  saved=final.odb ;;
+  final)     previous=route;     inputs="$common flow/pre_final_report.tcl"
+             steps="do-finish do-gds";          result=6_final.odb;  saved=final.odb ;;
   *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac
 
