@@ -161,9 +161,11 @@ lies on the north edge.
 Outline, keep-out and routing layers
 ------------------------------------
 
-The die is 231.066 x 177.930 um with its origin at the southwest corner.
-A 30 x 30 um keep-out in the northeast corner (x from 201.066 to
-231.066 um, y from 147.930 to 177.930 um) is left for the SoC's process
+The die is 231.174 x 177.930 um with its origin at the southwest corner.
+This is the outline of the frozen RTL (core 229.014 x 175.770 um inside a
+1.08 um margin).
+A 30 x 30 um keep-out in the northeast corner (x from 201.174 to
+231.174 um, y from 147.930 to 177.930 um) is left for the SoC's process
 and thermal monitor. It holds no row, cell, pin, routing on M1 to M9 or
 power grid of the block. The block routes signals on M2 to M7, and M8 and
 M9 carry only its power mesh, so no layer is left for SoC routes over the
@@ -184,10 +186,10 @@ through the M9 straps under its 16 um pad.
    :widths: 20 20 20 20 20
 
    * - y (um)
-     - x = 16.066
-     - x = 66.066
-     - x = 116.066
-     - x = 166.066 / 216.066
+     - x = 16.174
+     - x = 66.174
+     - x = 116.174
+     - x = 166.174 / 216.174
    * - 162.930
      - VDD
      - VSS

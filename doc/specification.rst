@@ -498,12 +498,13 @@ latency of their clock branches and not by chains of hold buffers.
 
 *Die.* The macros take 10,065 um2 (seven of 16.72 x 84 um and one of
 8.36 x 28 um). The plan allowed 6,600 to 8,000 um2 of standard cells with
-scan. The first synthesis of the RTL gave 9,431 um2, and with the scan
-swap (762 um2) and taps (106 um2) the cells need about 10,300 um2. At 52%
+scan. The synthesis of the frozen RTL gives 9,452 um2, and with the scan
+swap (762 um2) and taps (106 um2) the cells need about 10,320 um2. At 52%
 utilization over the core less the 900 um2 keep-out, the core must be
-39,162 um2. At aspect 1.3 with a 1.08 um margin that is a core of
-228.906 x 175.770 um and a die of 231.066 x 177.930 um. The outline is
-fixed from the measured cell area at RTL freeze.
+39,203 um2. At aspect 1.3 with a 1.08 um margin, rounded up to whole
+sites and rows, that is a core of 229.014 x 175.770 um and a die of
+231.174 x 177.930 um (``flow/outline.py``). This outline was fixed at RTL
+freeze.
 
 Floorplan and clocking
 ----------------------
@@ -517,8 +518,10 @@ nearest the logic, and each bank's write register sits at the foot of
 its channel. DB0 and DB1, which see about one access in four cycles,
 stand upright against the east edge just below the keep-out, both in R0
 with a channel between them, so DB1's pins face DB0's back and DB0's
-pins face the pivot unit (review finding R9). GR sits under the HB row
-between the HB2/HB3 and HB4 channels with its pin edge toward the lanes.
+pins face the pivot unit (review finding R9). GR stands upright under the HB row
+between the HB2/HB3 and HB4 channels, its pin edge facing west. Its M4 pins lie
+96 nm apart, and turned to face the lanes they stood across M4's
+preferred direction, where detailed routing stalled (flow 09).
 The bank interface and update array sit under HB2 to HB4, where the read
 buses, the write-back bus and the lanes meet. The pivot unit sits between
 the HB row and the DB pair. The load stream pins are on the west edge
@@ -550,11 +553,10 @@ of the keep-out. That site is a VDD site, carries the monitor's supply
 and feeds nothing. Every other site feeds its rail through the block's
 M9 straps under the part of its 16 um pad that lies inside the die, so
 sites on the die edge feed too (review finding R7). On the
-231.066 x 177.930 um die the site columns are at x = 16.1, 66.1, 116.1,
-166.1 and 216.1 um and the rows at y = 12.9, 62.9, 112.9 and 162.9 um.
-The site at (216.1, 162.9) um is the monitor's, which leaves nine VDD and
-ten VSS feeds. The source points are fixed with the outline at RTL
-freeze.
+231.174 x 177.930 um die the site columns are at x = 16.2, 66.2, 116.2,
+166.2 and 216.2 um and the rows at y = 12.9, 62.9, 112.9 and 162.9 um.
+The site at (216.2, 162.9) um is the monitor's, which leaves nine VDD and
+ten VSS feeds.
 
 The static-drop limit is 3% per rail at 1.25 times power-virus power.
 Static drop is linear in current, so sign-off holds 2.4% at the

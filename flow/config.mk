@@ -69,6 +69,9 @@ export SETUP_SLACK_MARGIN = 0
 # routing; M8 and M9 carry only the power mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# A bound on the router's iterations, so that a stall ends with the
+# remaining violations reported instead of running for hours.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

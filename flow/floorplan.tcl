@@ -60,15 +60,17 @@ set db0_x [snap [expr {$db1_x - $channel - $sram_width}] $site_width]
 place_macro -macro_name [[find_macro $block fakeram_256x128 u_db1] getName] -location [list $db1_x $db_y] -orientation R0
 place_macro -macro_name [[find_macro $block fakeram_256x128 u_db0] getName] -location [list $db0_x $db_y] -orientation R0
 
-# GR under the HB row between the HB2/HB3 and HB4 channels, pins facing down
+# GR upright under the HB row between the HB2/HB3 and HB4 channels, pins facing west
+# Turned to face down, its M4 pins at 96 nm pitch stood across M4's preferred
+# direction, and detailed routing stalled there with about 920 violations.
 set gr [find_macro $block fakeregfile_64x64 u_gr]
-set gr_width [expr {[[$gr getMaster] getHeight] / double($dbu)}]
-set gr_height [expr {[[$gr getMaster] getWidth] / double($dbu)}]
+set gr_width [expr {[[$gr getMaster] getWidth] / double($dbu)}]
+set gr_height [expr {[[$gr getMaster] getHeight] / double($dbu)}]
 set span_left $hb_x(u_hb3)
 set span_right [expr {$hb_x(u_hb4) + $sram_width}]
 set gr_x [snap [expr {($span_left + $span_right - $gr_width) / 2}] $site_width]
 set gr_y [snap [expr {$hb_y - 2.16 - $gr_height}] $row_height]
-place_macro -macro_name [$gr getName] -location [list $gr_x $gr_y] -orientation R90
+place_macro -macro_name [$gr getName] -location [list $gr_x $gr_y] -orientation R0
 
 # keep-out for the SoC's process and thermal monitor
 set keepout_box [list [expr {$die_right - $keepout}] [expr {$die_top - $keepout}] $die_right $die_top]

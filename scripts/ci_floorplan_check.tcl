@@ -127,7 +127,7 @@ proc macro {master wrapper} {
 set macros {}
 foreach {wrapper master orient} {u_hb0 fakeram_256x128 MY u_hb1 fakeram_256x128 R0 u_hb2 fakeram_256x128 MY
                                  u_hb3 fakeram_256x128 R0 u_hb4 fakeram_256x128 MY u_db0 fakeram_256x128 R0
-                                 u_db1 fakeram_256x128 R0 u_gr fakeregfile_64x64 R90} {
+                                 u_db1 fakeram_256x128 R0 u_gr fakeregfile_64x64 R0} {
   set inst [macro $master $wrapper]
   if {$inst eq "NULL"} {
     fail "$wrapper holds no $master"
