@@ -28,6 +28,6 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1 1 1 1}
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
-# GR stands turned by 90 degrees, so its M4 supply pins run upright and meet M6.
+# GR stands upright, so its horizontal M4 supply pins meet the M5 straps as the SRAMs' do.
 define_pdn_grid -name regfile_grid -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1 1 1 1}
-add_pdn_connect -grid regfile_grid -layers {M4 M6}
+add_pdn_connect -grid regfile_grid -layers {M4 M5}
