@@ -1,5 +1,7 @@
 include = ["signoff/marg.limits.toml", "signoff/marg_sources.toml"]
 design = "design.json"
+# 76,000 cells and eight macros: every tool gets twice its time-out
+patience = 2
 
 # the flow's result folder; signoff run ... -D results=OTHER for a trial
 [vars]
