@@ -56,7 +56,7 @@ reason = "asynchronous reset inputs, each synchronized by two flip-flops in its 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.u_core_reset.u_sync.sync_out", "u_sequencer.u_apb_reset.u_sync.sync_out"]
+from = ["u_sequencer.u_core_reset.u_sync.q", "u_sequencer.u_apb_reset.u_sync.q"]
 reason = "each domain's synchronized reset, seen by the other domain through u_sync_core_rst and u_sync_apb_rst"
 
 [[crossing]]
@@ -71,13 +71,13 @@ reason = "four-phase handshakes of the job-done and BIST-done events"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.u_reg_xfer.xfer_hold_*"]
+from = ["u_sequencer.u_reg_xfer.xfer_hold_*", "u_sequencer.u_reg_xfer.response_*"]
 reason = "held address, write flag and write data are taken by the core under the synchronized request; held read data and error bit are taken into PRDATA and PSLVERR under the synchronized acknowledge"
 
-# In scan shift every flip-flop, synchronizers included, shifts through its
-# scan multiplexer, and the resets and handshakes are static.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n", "u_sequencer.u_core_reset.u_sync.sync_out", "u_sequencer.u_apb_reset.u_sync.sync_out", "u_sequencer.u_reg_xfer.req", "u_sequencer.u_reg_xfer.ack", "u_sequencer.u_event_xfer.req", "u_sequencer.u_event_xfer.ack", "u_sequencer.u_reg_xfer.xfer_hold_*"]
-modes = ["shift"]
-reason = "scan shift: the chains run through the synchronizers' scan multiplexers and no handshake moves"
+# Every writable field lies in bits 1 and 0 (IRQ_STATUS, IRQ_ENABLE) or in
+# bit 0 (the core registers' START and clear bits), so the rest of PWDATA
+# is never read.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map has no writable field above bit 1"
