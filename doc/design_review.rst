@@ -88,8 +88,11 @@ yet, or fails, the table says so.
        real sources at floorplan.
      - early static IR solve of the placed RTL with the bump map's source
        points (flow 04: VDD 1.59%, VSS 1.70% against 2.4%, after the M5
-       pitch was halved); ``signoff ir`` with ``power.sources`` at the
-       first full pass
+       pitch was halved); ``signoff ir`` with the bump map's
+       ``power.sources`` on the routed layout of flow 09 (sign-off 02):
+       VSS 2.14% against 2.4%, VDD not solved because GR's VDD pins were
+       left off the grid of that route, now fixed in the grid and not yet
+       routed
    * - R8
      - The 1.6% limit at clock cells fails at the south root, at buffers at
        the channel tops and at the west port registers' gate.
@@ -97,16 +100,19 @@ yet, or fails, the table says so.
      - As R7, plus the core_clk root between a VDD and a VSS site and
        clock cells placed from the drop map.
      - the project's clock-cell drop script over sign-off's per-pin
-       voltages at the first full pass, not yet run
+       voltages on flow 09 (sign-off 02), which failed because sign-off
+       had no VDD solve to give it; still open
    * - R9
      - Seven 84 um macros in one north row take 185 um, plus the keep-out
        215 um, which fits only a die at the top of the estimate.
      - serious
      - DB0 and DB1 stand against the east edge below the keep-out; the HB
        row is about 134 um.
-     - the RTL placed on the designed floorplan at 231 x 178 um (flow 03),
-       and the CI floorplan check (macros inside the die, orientations, no
-       overlap), which also failed as intended on its bad case
+     - the frozen RTL placed and routed on the designed floorplan at the
+       freeze outline of 231.174 x 177.930 um (flow 09), and the CI
+       floorplan check on that outline (0 of its rules failed at commit
+       990612c, and its bad case failed 9), with GR upright since the
+       first route of flow 09 stalled at GR's pins
    * - R10
      - The FMA stage budget of 0.95 ns left out clock-to-output, setup
        and a reset gate in every stage, leaving 0.80 to 0.83 ns.

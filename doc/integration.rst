@@ -220,55 +220,46 @@ shared between the two levels.
 Hand-off views
 --------------
 
+``make views`` (``flow/views.sh``) writes the views of the routed block
+into ``build/views``. None is kept in the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 16 84
 
    * - View
-     - Source
-     - Today
-   * - GDS
-     - final stage of the flow (``make final``)
-     - not yet built
-   * - LEF
-     - abstract of the final database
-     - not yet built
-   * - Liberty
-     - timing model of the final database
-     - not yet built
-   * - netlist
-     - final stage of the flow
-     - not yet built. The synthesized netlist of the RTL exists, without
-       scan chains.
-   * - SPEF
-     - extraction of the routed database
-     - not yet built
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with
-       ``constraints/marg_common.tcl``
-     - written and read by the flow
+     - Content
+   * - ``marg.gds``
+     - the final layout; the eight macros are empty boxes of their LEF
+       outlines, as the kit's fakeram views have no layout
+   * - ``marg.lef``
+     - abstract with VDD and VSS pins on the M9 straps, signal pins on M4
+       (east and west) and M5 (south), obstructions on M1 to M9
+   * - ``marg_slow.lib``, ``marg_fast.lib``
+     - timing models, each written in an OpenROAD session of its own from
+       the functional constraints with every port driver left out, so the
+       SoC's own drivers are not counted twice
+   * - ``marg_func.sdc``
+     - the functional constraints as the slow view read them
+   * - ``marg.v``, ``marg.spef``
+     - final netlist and its extracted parasitics
 
-The Makefile runs the flow stage by stage up to ``make final`` but has no
-target yet that writes the abstract and the timing model or collects the
-views. Every view is built under ``build/`` from the checkout, and none is
-kept in the repository.
+Every view of today's build comes from the layout of flow 09, which is not
+signed off (see below).
 
 Known limitations
 -----------------
 
-* The block is not signed off. The RTL has been synthesized and
-  floorplanned, but it has not yet been placed, routed or timed, so
-  timing, skew, IR drop, the final SLVT share and BIST on the final
-  netlist are all open.
-* The first synthesis has 69,604 logic cells, 34% above the plan's
-  estimate, so the outline above is larger than the 207 x 159 to
-  216 x 166 um that the plan gave. It is fixed at RTL freeze.
+* The block is not signed off. The layout of flow 09 is routed with no
+  router or DRC violation, meets setup at every corner and passes the bench
+  on its final netlist, but GR's VDD pins are not joined to the grid in
+  it, hold misses by up to 14.9 ps into HB3's write data at SS, the macro
+  clock gates' outputs exceed the slew limit, and skew over every
+  ``core_clk`` sink is 385.6 ps against 80 ps. The grid fault is fixed in
+  the flow but not yet routed. The pending list in ``signoff/pending`` has
+  every open item with its figure.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.
-* The only IR solve so far ran on a stand-in netlist at the stand-in's
-  outline, not on this design.
-* Mutant testing of the testbench caught 23 of 30 mutants (76.7%)
-  against the 85% that sign-off requires.
 * A memory BIST run leaves the macros' contents undefined, which no job
   depends on.

@@ -88,3 +88,27 @@ standard cell area at the stage reached, macros excluded.
      - not routed
      - not routed
      - 10,687 after repair
+   * - :doc:`flow_09_freeze_route` (09a)
+     - RTL at freeze
+     - detailed routing, stopped in its eleventh iteration
+     - +0.7 (global route)
+     - 0 (global route)
+     - +15.0 margin met
+     - 0
+     - 921 at GR's pins
+     - as 09b
+   * - :doc:`flow_09_freeze_route` (09b)
+     - RTL at freeze
+     - GDS
+     - +0.9 (sign-off, SS)
+     - 0
+     - -14.9 (sign-off, SS; 81 endpoints)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,789 (utilization 52.0%)
+
+Sign-off runs: :doc:`signoff_01_function` (the function groups before
+layout) and :doc:`signoff_02_first_pass` (every check on flow 09b).
+
+RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
+um (core 229.014 x 175.770 um), and flow 09 routed that outline.

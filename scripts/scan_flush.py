@@ -61,6 +61,29 @@ def shift_inversion(cell, pin):
     raise ValueError(f"{cell['name']}/{pin} does not follow SI in shift")
 
 
+def enable_tree(design, cells):
+    """The scan_en port's net and every net that buffers repeat it on."""
+    tree = {design.resolve("scan_en")}
+    grown = True
+    while grown:
+        grown = False
+        for master, pins in design.instances.values():
+            cell = cells.get(master)
+            if not cell or cell["ff"]:
+                continue
+            inputs = [pin for pin, group in cell["pins"].items() if group.get("direction") == "input"]
+            outputs = [pin for pin, group in cell["pins"].items() if group.get("direction") == "output"]
+            if len(inputs) != 1 or len(outputs) != 1 or inputs[0] not in pins or outputs[0] not in pins:
+                continue
+            if not re.fullmatch(r"\(?\s*A\s*\)?", cell["pins"][outputs[0]].get("function", "")):
+                continue
+            source, target = design.resolve(pins[inputs[0]]), design.resolve(pins[outputs[0]])
+            if source in tree and isinstance(target, str) and target not in tree:
+                tree.add(target)
+                grown = True
+    return tree
+
+
 def trace(design, cells, chain):
     """Walk back from scan_out[chain] to scan_in[chain]: the flops in shift order and the inversions."""
     def outputs_of(master):
@@ -68,7 +91,7 @@ def trace(design, cells, chain):
         return {pin for pin, group in cell["pins"].items() if group.get("direction") == "output"} if cell else set()
 
     drivers = design.drivers(outputs_of)
-    scan_en = design.resolve("scan_en")
+    scan_en = enable_tree(design, cells)
     net = design.resolve(f"scan_out[{chain}]")
     flops = []
     inversions = 0
@@ -94,8 +117,8 @@ def trace(design, cells, chain):
             inversions += 1
             net = inputs["A"]
         elif set(inputs) == {"A", "B"} and re.fullmatch(r"\(?\s*A\s*\*\s*B\s*\)?", function) \
-                and scan_en in (design.resolve(inputs["A"]), design.resolve(inputs["B"])):
-            net = inputs["A"] if design.resolve(inputs["B"]) == scan_en else inputs["B"]
+                and scan_en & {design.resolve(inputs["A"]), design.resolve(inputs["B"])}:
+            net = inputs["A"] if design.resolve(inputs["B"]) in scan_en else inputs["B"]
         else:
             raise ValueError(f"{name} ({master}) drives the chain and is neither a scan flop, a buffer, "
                              f"an inverter nor a gate with scan_en")

@@ -5,39 +5,58 @@ odometry chip. It takes the Hessian and gradient of a 96-state sliding window
 as one AXI4-Stream packet, eliminates up to 15 dropped states by Schur
 complement with LDLT pivoting, and streams the prior on the kept states back
 out. It is one flat hardened block, `marg`, in ASAP7 at 900 MHz, with five
-FP32 FMA units, eight SRAM macros and about 76,000 cells.
+FP32 FMA units, eight SRAM macros and about 76,000 cells (77,768 placed).
 
-**The block is not signed off.** The RTL is complete, passes its testbench
-and is placed on the designed floorplan with setup met. Routing and the full
-sign-off run are the open work.
+**The block is not signed off.** The frozen RTL is routed at its freeze
+outline with no router or DRC violation, meets setup at every corner and
+passes every bench run on its final netlist. The sign-off run on that
+layout still fails on GR's unconnected VDD pins (fixed in the grid, not yet
+routed), on hold into HB3 at SS, on slew at the macros' clock gates and on
+the register correspondence of the RTL check, and the own skew script
+measures 385.6 ps against 80 ps. Every open item is in `signoff/pending`.
 
-![Placed layout](runs/flow_03_rtl_placed.png)
+![Routed layout](runs/flow_09_routed.png)
 
-The picture is the placed RTL of flow 03: the five HB banks along the north
-edge, the keep-out in the northeast corner with the DB pair below it, and GR
-under the HB row.
+The picture is the routed GDS of flow 09 on M2 to M7: the five HB banks
+along the north edge, the keep-out in the northeast corner with the DB pair
+below it, and GR upright under HB3 and HB4.
+
+## RTL freeze
+
+The RTL was frozen at commit 4bc301a. The outline, from the synthesis of
+that RTL at 52% utilization over the core less the keep-out and aspect 1.3
+(`flow/outline.py`), is a die of 231.174 x 177.930 um with a core of
+229.014 x 175.770 um. From now on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets against measured results
 
-Figures come from the commit that added them (see `git log runs/`), and each
-names its run.
+Layout figures come from flow 09 (second route, flow of commit f32649b)
+and sign-off 02 on it, described in `runs/`. The configuration fixes made
+after that run (crossing entries, PWDATA allowance, the scan flush tracer,
+the grid of GR) are in later commits and have not changed the layout.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | bench runs `keyframe`, `power_virus` (sign-off bench group) | met |
+| `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | sign-off bench group, runs `keyframe` and `power_virus` | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
-| Synthesized cells | at most 104,000 | 76,006 (LANES = 4) | flow 02 and the sizing record | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants group with bench run `exact` | met |
-| Coverage (from RTL freeze) | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage group on the RTL | met, not yet in CI |
-| Placed setup at SS, scan, gates, 5% OCV, 33 ps | WNS no worse than -56 ps | +45.6 ps, TNS 0 (ideal clocks) | flow 03 | met |
-| Setup and hold after the clock tree | closed | setup +30.3 ps (SS), +244.4 ps (FF); hold +15 ps; 1,370 hold cells | flow 08 (placement parasitics) | met before routing |
-| Setup and hold, `func` and `shift`, extracted | closed at SS and FF | not yet run | | open |
-| Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 1.59%, VSS 1.70% at 1.0 x, estimated power | flow 04 (early solve, placed) | open until sign-off |
-| IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | not yet run | | open |
-| Skew within core_clk | 80 ps over every sink | 52 ps between flops; 400 ps with clock-gate and macro pins | flow 08, `scripts/clock_skew.py` | open |
-| SLVT share of cells | at most 28% | 4.0% | flow 03 (placed) | met at placement |
-| Utilization at RTL freeze | 52% | 51.4% at the trial outline | flow 03 | open (no freeze yet) |
-| BIST from APB | passes on the final netlist | passes on the RTL | bench run `apb` | open on the netlist |
+| Synthesized logic cells | at most 104,000 | 69,832 (76,195 cells) | sign-off size, flow 09 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, in CI | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, in CI | met |
+| Bench on the final netlist, BIST from APB included | every run passes | 22 of 22 (both netlists, three random starts and all ones) | sign-off gatesim, sign-off 02 | met |
+| Final netlist against the RTL | proved | outputs 166 of 166 proved; 2,196 register next states and 544 macro inputs not matched | sign-off rtl, sign-off 02 | open |
+| Setup, `func` and `shift`, extracted | no negative slack | func +0.9 ps SS, +130.6 TT, +196.2 FF; shift +480.0 SS | sign-off slack, sign-off 02 | met |
+| Hold, `func` and `shift`, extracted | no negative slack | func -14.9 ps SS (81 endpoints), -0.02 TT, -0.98 FF; shift -0.98 FF | sign-off slack, sign-off 02 | open |
+| Slew and capacitance | Liberty's limits | 61 pins over 320 ps at SS, worst 717 ps at an HB clock gate; capacitance met | sign-off electrical, sign-off 02 | open |
+| Routing and DRC | no violation | 0 router violations, opens or shorts; the kit's deck finds nothing | sign-off routing and drc, sign-off 02 | met |
+| LVS and grid | every pin on its net | VDD open at `u_gr.u_mem/VDD` | sign-off lvs, grid, macros, sign-off 02 | open |
+| Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VSS 2.14%; VDD not solved | sign-off ir, sign-off 02 | open |
+| IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | not judged, no VDD solve | `scripts/ir_clock_cells.py`, sign-off 02 | open |
+| Power, power-virus workload | reported | 60.6 mW at TT over the update passes | sign-off power, sign-off 02 | reported |
+| Skew within core_clk | 80 ps over every sink | 385.6 ps at SS in func (flops, gates and macro pins) | `scripts/clock_skew.py`, sign-off 02 | open |
+| SLVT share of cells | at most 28% | 4.1% | `scripts/slvt_share.py`, sign-off 02 | met |
+| Utilization at RTL freeze | 52% | 52.0% (sign-off), 53.2% (own script) | sign-off placement and `scripts/utilization.py`, sign-off 02 | met |
+| Scan flush through every chain | every chain shifts | 17 of 17 chains, 10,457 flops | `scripts/scan_flush.py`, sign-off 02 | met |
 
 ## Tools needed
 
@@ -57,7 +76,8 @@ The test command is `.ci/run`. It installs what the checks use and runs
 |---|---|
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
-| `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants` |
+| `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
+| `bench-random` | the eleven bench runs from random register contents, three seeds |
 | `yosys-bench` | the eleven bench runs on the design as Yosys reads it |
 | `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
 
@@ -74,30 +94,33 @@ Closed:
 
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model (`model/`) with 150 tests, and the bench's vectors.
-- Full-size RTL of every unit, with unit tests, and the self-checking bench
-  (eleven runs, about 7 s together) that passes on the RTL and on the design as Yosys
-  reads it.
-- Constraints for both modes and the flow through placement on the designed
-  floorplan, with scan (16 chains on core_clk, one on apb_clk), the M1 to M9
-  grid and the bump map's source points.
-- Placed timing within the target and the early IR solve under the limit.
+- Full-size RTL of every unit, with unit tests, frozen at commit 4bc301a, and
+  the self-checking bench (eleven runs, about 7 s together) that passes on the
+  RTL, from random register contents, on the design as Yosys reads it and on
+  the synthesized and final netlists.
+- The flow from RTL to GDS at the freeze outline (flow 09): scan with 16
+  chains on core_clk and one on apb_clk, a scan enable with its own buffer
+  tree, the clock trees, a clean detailed route, fill and GDS, and the
+  hand-off views (`make views`).
+- The first full sign-off pass and every own script on that layout
+  (sign-off 02).
 
 Open:
 
-- Routing, GDS and the full sign-off run in both modes, and the own scripts
-  on the final layout (`make signoff`). A first detailed route, on the
-  tree before flow 08, was stopped after its first iteration with 30,893
-  violations (flow 07).
-- Skew over every core_clk sink is 400 ps, because the clock gates' own
-  clock pins sit early in the tree and the macros are placed for their
-  input hold; between flops it is 52 ps (flow 08). The tree still needs
-  1,370 hold cells, most on logic into D pins and macro inputs.
-- The die is 231 x 178 um, above the plan's 207 x 159 to 216 x 166 um,
-  because the logic cells (69,604) are 34% over the 52,000 estimate. RTL freeze, and
-  with it the final outline and bump points, is not declared.
-- The RTL's assertions fire from a random start state before the reset has
-  reached them. Sign-off's runs start from zero or strip assertions, so no
-  check fails, but the assertions should wait for the reset.
+- GR's VDD pins are off the grid in the routed layout, which fails macros,
+  grid and LVS and leaves VDD's drop unsolved. `flow/pdn.tcl` is fixed and
+  CI's grid check passes with it, but the design has not been routed again.
+- Hold misses after extraction (14.9 ps into HB3's write data at SS, under
+  1 ps elsewhere), slew at the macros' clock gates, and unbuffered
+  `scan_out` ports. An ECO stage on the routed database does not exist yet.
+- Skew over every core_clk sink is 385.6 ps against 80 ps. A trial with
+  clock-gate copies at leaf level and the HB row mirrored reached 86.5 ps
+  after the tree, on a placement of its own; it is not in the flow.
+- The RTL check cannot pair 801 RTL registers with the netlist's, so 2,196
+  next states stay unproved, although every output is proved.
+- `runs/signoff.csv` for the record check comes from the single full run, if
+  that run has finished (see the closing line of the run record).
 - Macro timing and power rest on the kit's typical-only SRAM views, so every
   figure that involves the macros is an estimate.
-- The hand-off LEF has no supply pins yet.
+- The die is above the plan's 207 x 159 to 216 x 166 um, because the logic
+  cells (69,832) are 34% over the 52,000 estimate.
