@@ -121,5 +121,10 @@ own net, and the enable now reaches the gates through its buffer tree. The
 tracer now follows that tree. The flops themselves were never in doubt
 (0 wrong bits in every chain in both runs).
 
-Not run: the single ``signoff run`` without ``--only`` is recorded in the
-README when it has finished, with its verdict.
+The single run of every check afterwards (``signoff run signoff/marg.toml
+--record``, commit de0598c, 14 minutes) closed with::
+
+    SIGNOFF OPEN marg (not signed off): 21 passed; open: rtl, macros, grid, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item matched its row in ``signoff/pending``, and the run wrote
+its main figures to ``runs/signoff.csv`` for the record check.

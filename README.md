@@ -13,7 +13,10 @@ passes every bench run on its final netlist. The sign-off run on that
 layout still fails on GR's unconnected VDD pins (fixed in the grid, not yet
 routed), on hold into HB3 at SS, on slew at the macros' clock gates and on
 the register correspondence of the RTL check, and the own skew script
-measures 385.6 ps against 80 ps. Every open item is in `signoff/pending`.
+measures 385.6 ps against 80 ps. The whole run (`signoff run
+signoff/marg.toml`, commit de0598c) ends in SIGNOFF OPEN: 21 checks pass,
+and rtl, macros, grid, ir, lvs, slack and electrical are open, each item
+with its figure and cause in `signoff/pending`.
 
 ![Routed layout](runs/flow_09_routed.png)
 
@@ -118,8 +121,6 @@ Open:
   after the tree, on a placement of its own; it is not in the flow.
 - The RTL check cannot pair 801 RTL registers with the netlist's, so 2,196
   next states stay unproved, although every output is proved.
-- `runs/signoff.csv` for the record check comes from the single full run, if
-  that run has finished (see the closing line of the run record).
 - Macro timing and power rest on the kit's typical-only SRAM views, so every
   figure that involves the macros is an estimate.
 - The die is above the plan's 207 x 159 to 216 x 166 um, because the logic
