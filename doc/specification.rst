@@ -493,8 +493,12 @@ datapath registers carry no reset gate.
 *Bank read path.* The macro's clock-to-output is 218 ps, or 240 ps with
 the 10% derate of a typical-only view. Up to 80 um of wire and the
 five-way read mux follow, ending in the read register, which leaves
-several hundred picoseconds. The macros' 50 ps input hold is met by the
-latency of their clock branches and not by chains of hold buffers.
+several hundred picoseconds. The macros are clocked with the flip-flops,
+and their 50 ps input hold is met by delay cells at the data inputs. We
+first planned to clock each macro early enough to meet that hold, but the
+skew limit counts every clock gate's CLK pin, and a macro's gate arrives
+about 45 ps before its macro, so no early macro clock fits inside the
+80 ps (flow 09 measured 386 ps with the gates moved up the tree).
 
 *Die.* The macros take 10,065 um2 (seven of 16.72 x 84 um and one of
 8.36 x 28 um). The plan allowed 6,600 to 8,000 um2 of standard cells with
@@ -510,12 +514,14 @@ Floorplan and clocking
 ----------------------
 
 The die is a rectangle of aspect 1.3, wide side horizontal. The five HB
-macros stand along the north edge from the west corner in MY and R0
+macros stand along the north edge from the west corner in R180 and MX
 pairs, pin edge to pin edge, with a channel of about 14 um in each pair
 and 4 um between backs. HB4 faces its own channel to the east, and the
-row is about 134 um long. Their pins are at the low end of the pin edge,
-nearest the logic, and each bank's write register sits at the foot of
-its channel. DB0 and DB1, which see about one access in four cycles,
+row is about 134 um long. Mirrored about the horizontal axis, each macro
+has its clock pin at the south end of the pin edge, beside the rows under
+the HB row, so that its clock gate can stand next to it, and the read bus
+in the north half of the edge. Each bank's write register sits at the
+foot of its channel. DB0 and DB1, which see about one access in four cycles,
 stand upright against the east edge just below the keep-out, both in R0
 with a channel between them, so DB1's pins face DB0's back and DB0's
 pins face the pivot unit (review finding R9). GR stands upright under the HB row
@@ -535,11 +541,19 @@ blockages on M1 to M9 and no power grid. Signals route on M1 to M7, and
 M8 and M9 carry only power.
 
 The core_clk tree is built from a root between a VDD and a VSS bump site.
-The macros' clock pins are taken off the tree builder's macro tree and
-hung on the register tree, with their latency planned for the macros'
-50 ps input hold. Clock wires are estimated on the layer they use. The
-clock cells are placed from the drop map. Skew across every core_clk
-sink, macros and clock gates included, must be at most 80 ps.
+Skew across every core_clk sink, macros and clock gates included, must be
+at most 80 ps. A gate above a subtree would see its CLK pin that
+subtree's delay ahead of its own flip-flops, so before the tree is built
+every clock gate is copied once for each cluster of up to 24 of its
+flip-flops (ICGx8DC), and each cluster of ungated flip-flops gets a leaf
+buffer. The tree builder then balances only these leaf drivers from the
+clock ports, with no macro tree, and a macro's gate stands beside the
+macro's clock pin. After the tree, a leaf driver whose sinks arrive more
+than 62 ps ahead of the latest sink gets one buffer ahead of its input,
+provided its own latest sink stays within the latest. Clock wires are
+estimated on the layer they use. The clock cells are placed by the tree
+builder and not from the drop map, so the drop at every clock buffer and
+gate is judged on the routed layout instead.
 
 Power grid and bump map
 -----------------------

@@ -58,6 +58,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# Only the clock ports get a tree. flow/pre_cts.tcl gives every leaf cluster
+# its own gate copy or buffer, which drives its flops without a subtree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {core_clk apb_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

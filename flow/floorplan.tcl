@@ -30,7 +30,10 @@ set channel 14.04
 set back_gap 4.05
 set keepout 30.0
 
-# HB row along the north edge, MY and R0 pairs facing across their channels
+# HB row along the north edge, R180 and MX pairs facing across their channels.
+# The mirror about the horizontal axis puts each HB clock pin at the south
+# end of its pin edge, next to the rows under the row, since the channels have
+# no rows and a clock gate could otherwise be no nearer than 85 um.
 set sram_width 16.72
 set sram_height 84.0
 set hb_y [snap [expr {$core_top - $sram_height}] $row_height]
@@ -38,7 +41,7 @@ if {$hb_y + $sram_height > $core_top} {
   set hb_y [expr {$hb_y - $row_height}]
 }
 set x $core_left
-foreach {name orient gap_after} [list u_hb0 MY $channel u_hb1 R0 $back_gap u_hb2 MY $channel u_hb3 R0 $back_gap u_hb4 MY $channel] {
+foreach {name orient gap_after} [list u_hb0 R180 $channel u_hb1 MX $back_gap u_hb2 R180 $channel u_hb3 MX $back_gap u_hb4 R180 $channel] {
   set inst [find_macro $block fakeram_256x128 $name]
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $hb_y] -orientation $orient
   set hb_x($name) [snap $x $site_width]

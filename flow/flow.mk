@@ -3,7 +3,7 @@
 
 FLOW_STAGE = flow/stage.sh
 
-.PHONY: synth floorplan place cts route final ci-place ci-floorplan-check ci-floorplan-check-bad bumps ir-early
+.PHONY: synth floorplan place cts route eco final ci-place ci-floorplan-check ci-floorplan-check-bad bumps ir-early
 
 synth:
 	$(FLOW_STAGE) synth
@@ -20,7 +20,10 @@ cts: place
 route: cts
 	$(FLOW_STAGE) route
 
-final: route
+eco: route
+	$(FLOW_STAGE) eco
+
+final: eco
 	$(FLOW_STAGE) final
 
 signoff/marg_sources.toml: flow/bumps.tcl build/flow/floorplan.odb

@@ -1,11 +1,6 @@
-# after the clock tree: macro clocks, port budgets at the mean clock arrival, repair
+# after the clock tree: scan order, port budgets at the mean clock arrival, repair
 
-# macro clock pins back on their gates
 set block [ord::get_db_block]
-foreach entry $::marg_macro_clocks {
-  lassign $entry macro pin net gate
-  [[$block findInst $macro] findITerm $pin] connect [$block findNet $net]
-}
 
 # Scan links between flops on different leaf nets of the tree carry the skew
 # between those leaves, so each chain is reordered by leaf net, each leaf's
@@ -117,6 +112,138 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Post-tree trim. The skew limit counts every core_clk sink: flops, clock-gate
+# CLK pins and macro clock pins. The tree builder balances the leaf drivers
+# (gate copies, leaf buffers, macro gates) only coarsely, and a driver that
+# lands near the root gives a group of sinks well ahead of the rest. Such a
+# driver gets one buffer ahead of its input, chosen by the delays below (slow
+# corner, placement parasitics, ahead of an ICGx8DC), so long as its latest
+# sink stays no later than the latest sink of the whole clock.
+set ::trim_window 62.0
+set ::trim_cells {
+  BUFx12f_ASAP7_75t_L 24 BUFx6f_ASAP7_75t_L 26 BUFx4f_ASAP7_75t_L 29
+  BUFx3_ASAP7_75t_L 32 BUFx2_ASAP7_75t_L 38 HB1xp67_ASAP7_75t_L 68
+  HB2xp67_ASAP7_75t_L 82
+}
+
+# The timing pin of a database pin: database names already escape their
+# brackets, a name without escapes gets them here.
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "post cts: trim: no single timing pin $name"
+  }
+  return $pin
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [timing_pin $iterm] arrival_max_rise]
+}
+
+proc is_core_clk_pin {iterm} {
+  foreach clock [get_property [timing_pin $iterm] clocks] {
+    if {[get_name $clock] eq "core_clk"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {inst input_iterm early late sinks} for every core_clk leaf driver
+proc trim_groups {block} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+      set counts_input 1
+    } elseif {[string match core_clk_leaf* [$inst getName]]} {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set counts_input 0
+    } else {
+      continue
+    }
+    if {[$output getNet] eq "NULL" || ![is_core_clk_pin $input]} {
+      continue
+    }
+    set arrivals {}
+    if {$counts_input} {
+      lappend arrivals [pin_arrival $input]
+    }
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend arrivals [pin_arrival $iterm]
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    lappend groups [list $inst $input [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $sinks]
+  }
+  return $groups
+}
+
+set trims 0
+for {set round 1} {$round <= 3} {incr round} {
+  set groups [trim_groups $block]
+  set early [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 2}]]
+  set late [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 3}]]
+  puts [format "post cts: trim round %d, %d leaf drivers, sinks from %.1f to %.1f ps (%.1f)" \
+    $round [llength $groups] $early $late [expr {$late - $early}]]
+  if {$late - $early <= $::trim_window} {
+    break
+  }
+  set inserted 0
+  foreach group $groups {
+    lassign $group inst input first last sinks
+    set need [expr {$late - $::trim_window - $first}]
+    set room [expr {$late - $last}]
+    if {$need < 4} {
+      continue
+    }
+    set chosen ""
+    foreach {cell delay} $::trim_cells {
+      if {$delay <= $room - 2} {
+        set chosen $cell
+        set chosen_delay $delay
+        if {$delay >= $need} {
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "post cts: trim: %s %.1f ps early, only %.1f ps to the latest sink, left" [$inst getName] $need $room]
+      continue
+    }
+    incr trims
+    incr inserted
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] "clock_trim_$trims"]
+    set trim_net [odb::dbNet_create $block "clock_trim_net$trims"]
+    $trim_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $trim_net
+    $input connect $trim_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "post cts: trim: %s %.1f ps early (%.1f to spare): %s" [$inst getName] $need $room $chosen]
+  }
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "post cts: $trims trim buffers ahead of leaf drivers"
+
 # A macro clock pin's data inputs share its prefix: clk takes all, rclk the r* pins.
 proc macro_inputs {macro clock} {
   set prefix [string range $clock 0 end-3]
@@ -145,71 +272,24 @@ proc macro_slacks {macro clock} {
   return [list $hold $setup]
 }
 
-# The macros need 50 ps of input hold, so each macro's clock gate climbs the
-# register tree one buffer at a time while the macro's inputs miss hold and
-# keep at least 60 ps of setup. This trades buffers on every data input for
-# the setup that those paths have to spare. The moved nets keep their old
-# wire estimate until the loop ends.
-set climbs 0
-foreach entry $::marg_macro_clocks {
-  lassign $entry macro_name pin net gate_name
-  set macro [$block findInst $macro_name]
-  set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  lassign [macro_slacks $macro $pin] hold setup
-  set start $hold
-  while {$hold < 0} {
-    set driver NULL
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Sign-off's extracted hold at the macros' data inputs read up to 30 ps
+# under this estimate (flow 09), so the repair aims 20 ps higher there. The
+# written SDC keeps the extra uncertainty for the routing stage's repair.
+set macro_clock_pins {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] eq "BLOCK"} {
+    foreach iterm [$macro getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend macro_clock_pins [timing_pin $iterm]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set below [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    lassign [macro_slacks $macro $pin] next_hold next_setup
-    if {$next_setup < 60} {
-      $clock_pin disconnect
-      $clock_pin connect $below
-      break
-    }
-    set hold $next_hold
-    set setup $next_setup
-    incr climbs
-  }
-  puts [format "post cts: %s/%s hold %.1f -> %.1f ps, setup %.1f ps, gate on %s" \
-    $macro_name $pin $start $hold $setup [[$clock_pin getNet] getName]]
-}
-puts "post cts: macro clock gates moved up $climbs tree levels"
-
-# The tree builder put delay buffers ahead of the macros' gates, which now
-# drive nothing. They go, with their nets, from the leaves up.
-set removed 0
-set pending 1
-while {$pending} {
-  set pending 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set pending 1
-    }
   }
 }
-puts "post cts: $removed buffers without a load removed"
-estimate_parasitics -placement
+set_clock_uncertainty -hold 28 $macro_clock_pins
 
 # Hold repair may use the HB delay cells, which the platform bars from every
-# other step. One HB cell takes the place of a string of buffers.
+# other step. One HB cell takes the place of a string of buffers. The macros
+# are clocked with the flops, so their 50 ps input hold is met here too.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -hold
@@ -222,11 +302,19 @@ report_worst_slack -min
 
 # macro input hold at the fast corner
 set macro_pins {}
-foreach entry $::marg_macro_clocks {
-  lassign $entry macro_name pin
-  set macro [$block findInst $macro_name]
-  lassign [macro_slacks $macro $pin] hold setup
-  puts [format "post cts: %s/%s inputs hold %.1f ps, setup %.1f ps" $macro_name $pin $hold $setup]
-  lappend macro_pins {*}[macro_inputs $macro $pin]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set macro_name [$macro getName]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match *clk $pin]} {
+      continue
+    }
+    lassign [macro_slacks $macro $pin] hold setup
+    puts [format "post cts: %s/%s inputs hold %.1f ps, setup %.1f ps" $macro_name $pin $hold $setup]
+    lappend macro_pins {*}[macro_inputs $macro $pin]
+  }
 }
 report_checks -path_delay min -scenes fast -to $macro_pins -format end -group_path_count 5

@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
 proc register_names {clock} {
@@ -189,13 +190,21 @@ foreach entry $chains {
     set previous $inst
   }
 
-  # the port was tied low in the RTL; the gate drives it now
+  # The port was tied low in the RTL; the gate drives it now, through a port
+  # buffer like every other output's, since the flow's port buffers are
+  # already in place.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tied_net [$out_port getNet]
   $out_port disconnect
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   $out_port connect $out_net
-  gate_cell $block $and_master "scan_out_gate_$chain" [output_net $block $tail] $scan_en_net $out_net [$tail getLocation]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  gate_cell $block $and_master "scan_out_gate_$chain" [output_net $block $tail] $scan_en_net $gated_net [$tail getLocation]
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
+  $port_buffer setLocation {*}[$tail getLocation]
+  $port_buffer setPlacementStatus PLACED
   if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0 && [llength [$tied_net getITerms]] == 1} {
     set tie [[lindex [$tied_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

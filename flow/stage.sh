@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run one flow stage when the content of its inputs has changed.
-# Usage: flow/stage.sh STAGE   (synth, floorplan, place, cts, route, final)
+# Usage: flow/stage.sh STAGE   (synth, floorplan, place, cts, route, eco, final)
 set -euo pipefail
 
 stage=$1
@@ -27,7 +27,9 @@ case $stage in
              steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
   route)     previous=cts;       inputs="$common flow/pre_global_route.tcl"
              steps="do-route";           result=5_route.odb;  saved=route.odb ;;
-  final)     previous=route;     inputs="$common flow/pre_final_report.tcl"
+  eco)       previous=route;     inputs="$common flow/eco.tcl flow/pre_final_report.tcl"
+             steps="run RUN_SCRIPT=$root/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"; result=5_route.odb; saved=eco.odb ;;
+  final)     previous=eco;       inputs="$common flow/pre_final_report.tcl"
              steps="do-finish do-gds";          result=6_final.odb;  saved=final.odb ;;
   *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac
@@ -41,6 +43,10 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ] && [ -f "$build/$saved" 
 fi
 
 rm -f "$stamp"
+# The ECO starts from the routed database each time, and the final stage
+# from the ECO's.
+[ "$stage" != eco ] || cp "$build/route.odb" "$results/5_route.odb"
+[ "$stage" != final ] || cp "$build/eco.odb" "$results/5_route.odb"
 orfs $steps
 cp "$results/$result" "$build/$saved"
 [ "$stage" != synth ] || cp "$results/1_2_yosys.v" "$build/synth.v"

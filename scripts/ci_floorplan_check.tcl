@@ -125,8 +125,8 @@ proc macro {master wrapper} {
   return NULL
 }
 set macros {}
-foreach {wrapper master orient} {u_hb0 fakeram_256x128 MY u_hb1 fakeram_256x128 R0 u_hb2 fakeram_256x128 MY
-                                 u_hb3 fakeram_256x128 R0 u_hb4 fakeram_256x128 MY u_db0 fakeram_256x128 R0
+foreach {wrapper master orient} {u_hb0 fakeram_256x128 R180 u_hb1 fakeram_256x128 MX u_hb2 fakeram_256x128 R180
+                                 u_hb3 fakeram_256x128 MX u_hb4 fakeram_256x128 R180 u_db0 fakeram_256x128 R0
                                  u_db1 fakeram_256x128 R0 u_gr fakeregfile_64x64 R0} {
   set inst [macro $master $wrapper]
   if {$inst eq "NULL"} {
