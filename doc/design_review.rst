@@ -89,19 +89,21 @@ yet, or fails, the table says so.
      - early static IR solve of the placed RTL with the bump map's source
        points (flow 04: VDD 1.59%, VSS 1.70% against 2.4%, after the M5
        pitch was halved); ``signoff ir`` with the bump map's
-       ``power.sources`` on the routed layout of flow 09 (sign-off 02):
-       VSS 2.14% against 2.4%, VDD not solved because GR's VDD pins were
-       left off the grid of that route, now fixed in the grid and not yet
-       routed
+       ``power.sources`` on the routed layout of flow 09 (sign-off 02),
+       where GR's VDD pins were off the grid; on flow 10 (sign-off 03)
+       with GR on the grid, VDD 0.73% and VSS 0.84%, and on flow 11
+       (sign-off 04) the drop maps give VDD 0.89% and VSS 0.87% against
+       2.4%
    * - R8
      - The 1.6% limit at clock cells fails at the south root, at buffers at
        the channel tops and at the west port registers' gate.
      - serious
-     - As R7, plus the core_clk root between a VDD and a VSS site and
-       clock cells placed from the drop map.
+     - As R7, plus the core_clk root between a VDD and a VSS site. The
+       clock cells are placed by the tree builder, not from the drop map.
      - the project's clock-cell drop script over sign-off's per-pin
-       voltages on flow 09 (sign-off 02), which failed because sign-off
-       had no VDD solve to give it; still open
+       voltages: on flow 10 (sign-off 03) VDD 0.73% and VSS 0.84%,
+       on flow 11 (sign-off 04) VDD 0.89% and VSS 0.87% at the worst clock
+       cell against 1.6%
    * - R9
      - Seven 84 um macros in one north row take 185 um, plus the keep-out
        215 um, which fits only a die at the top of the estimate.

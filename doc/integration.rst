@@ -244,20 +244,20 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 09, which is not
+Every view of today's build comes from the layout of flow 11, which is not
 signed off (see below).
 
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of flow 09 is routed with no
-  router or DRC violation, meets setup at every corner and passes the bench
-  on its final netlist, but GR's VDD pins are not joined to the grid in
-  it, hold misses by up to 14.9 ps into HB3's write data at SS, the macro
-  clock gates' outputs exceed the slew limit, and skew over every
-  ``core_clk`` sink is 385.6 ps against 80 ps. The grid fault is fixed in
-  the flow but not yet routed. The pending list in ``signoff/pending`` has
-  every open item with its figure.
+* The block is not signed off. The layout of flow 11 is routed with no
+  router or DRC violation, meets setup at every corner and hold in the
+  functional mode, and passes the bench on its final netlist. Hold misses
+  by 1.5 ps at ``scan_in[6]`` in shift mode at FF, 37 port and scan wires
+  exceed the slew limit, one pin exceeds its capacitance limit at FF, eight
+  ``scan_in`` ports have no port buffer, and
+  skew over every ``core_clk`` sink is 108.9 ps against 80 ps. The pending
+  list in ``signoff/pending`` has every open item with its figure.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

@@ -106,9 +106,28 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router and the kit's deck)
      - 10,789 (utilization 52.0%)
+   * - :doc:`flow_10_grid_route`
+     - RTL at freeze
+     - GDS
+     - -1.4 (sign-off, SS; 1 endpoint)
+     - -1.4
+     - -19.3 (sign-off, SS; 91 endpoints)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,749
+   * - :doc:`flow_11_leaf_gates`
+     - RTL at freeze
+     - GDS (ECO stage crashed, final stage on the route)
+     - +3.4 (sign-off, SS)
+     - 0
+     - -1.5 (sign-off, shift FF; 1 endpoint)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,747
 
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
-layout) and :doc:`signoff_02_first_pass` (every check on flow 09b).
+layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10)
+and sign-off 04 (flow 11) are described in the flow records.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.
