@@ -35,7 +35,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# FSM extraction is off because a recoded state register keeps its RTL name
+# with a new encoding, and the RTL comparison then pairs it with the wrong bits.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export ABC_AREA = 0
 
 # floorplan; the RTL-freeze outline: flow/outline.py on the synthesis of the

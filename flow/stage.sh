@@ -17,7 +17,7 @@ orfs() {
 
 common="flow/config.mk flow/design_files.py flow/stage.sh constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/marg_common.tcl"
 case $stage in
-  synth)     previous=;          inputs="$common $(cd "$root" && flow/design_files.py | tr ' ' '\n' | sed "s|^$root/||")"
+  synth)     previous=;          inputs="$common flow/synth_canonicalize.tcl $(cd "$root" && flow/design_files.py | tr ' ' '\n' | sed "s|^$root/||")"
              steps="clean_synth synth";  result=1_synth.odb;  saved=synth.odb ;;
   floorplan) previous=synth;     inputs="$common flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl"
              steps="do-floorplan";       result=2_floorplan.odb; saved=floorplan.odb ;;

@@ -129,11 +129,16 @@ Open:
 - Skew over every core_clk sink is 108.9 ps against 80 ps. 98% of the sinks
   lie within 57 ps, and the outliers come from routing after the tree's
   trim, so a trim on the routed clock is still needed.
-- The RTL check cannot pair 801 RTL registers with the netlist's, so 2,196
-  next states stay unproved, although every output is proved. A synthesis
-  change that maps the register arrays word by word and keeps state
-  encodings pairs every register but three constant bits of
-  `u_stream_in.crow_last` on a trial synthesis; it has not been routed.
+- The RTL check cannot pair 801 RTL registers of flow 11 with the
+  netlist's, so 2,196 next states stay unproved, although every output is
+  proved. Synthesis now maps the small register arrays word by word and
+  keeps state encodings (`flow/synth_canonicalize.tcl`, `-nofsm`), and
+  `u_stream_in.crow_last`, whose three low bits synthesis ties to 1, is
+  listed under `[[retimed]]`. On a trial synthesis every other register
+  paired and the rtl check passed, with 301 points resting on its random
+  runs, in which 145 registers behind `crow_last` never changed; this change came after flow 11 and has
+  not been routed, so the layout figures above still come from commit
+  e850d63.
 - The clock cells are placed by the tree builder and not from the drop map
   as the plan intended. Their drop is met on the routed layout.
 - The macros' 50 ps input hold is met by delay cells at their inputs rather
