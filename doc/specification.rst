@@ -555,6 +555,17 @@ estimated on the layer they use. The clock cells are placed by the tree
 builder and not from the drop map, so the drop at every clock buffer and
 gate is judged on the routed layout instead.
 
+Routing moves the arrivals again: a tree buffer whose net runs far gives
+its far loads a slow edge. The ECO stage reads the routed clock from
+extracted parasitics at SS. A tree buffer with more than 20 ps of wire
+delay to a load gets a copy halfway to the loads beyond half that delay,
+fed from its own input net, and takes those loads off its net. When no
+buffer needs a copy, a leaf driver whose sinks arrive more than 70 ps
+ahead of the latest sink gets a delay buffer ahead of its input, as after
+the tree. The same stage then buffers bare ports and repairs slew,
+capacitance, setup and hold (10 ps margin) on the extracted view, and
+routes the block again.
+
 Power grid and bump map
 -----------------------
 

@@ -1,4 +1,15 @@
-# ECO on the routed block: hold, slew and setup repair on extracted parasitics
+# ECO on the routed block, read from extracted parasitics:
+#   1. clock split: a clock-tree buffer whose far loads see a long wire
+#      gets a copy halfway to them, fed from its own input net;
+#   2. clock trim, only when no buffer was split (its arrivals are then
+#      extracted ones): a leaf driver whose sinks come well ahead of the
+#      latest core_clk sink gets a delay buffer ahead of its input;
+#   3. data repair: buffers on bare ports, then slew, setup and hold repair.
+# Only the new and resized cells are legalised. Detailed routing then starts
+# again from the guides of every net: with the routed wires kept, the router
+# of this OpenROAD routed every net a second time over them (over a million
+# violations in its first pass on the design of commit 0264131).
+# MARG_ECO_DRY_RUN=1 stops after the clock edits, before any repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -10,9 +21,11 @@ read_sdc $::env(MARG_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/pre_final_report.tcl
+source $::env(FLOW_DIR)/clock_eco.tcl
 
-# The routed wires give the parasitics, as at sign-off. New and moved nets
-# fall back on the placement estimate until they are routed.
+set dry_run [expr {[info exists ::env(MARG_ECO_DRY_RUN)] && $::env(MARG_ECO_DRY_RUN) eq "1"}]
+
+# The routed wires give the parasitics, as at sign-off.
 proc extracted_timing {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_$label.spef
@@ -23,9 +36,164 @@ proc extracted_timing {label} {
       [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
   }
   puts "eco: $label max slew violations [sta::max_slew_violation_count]"
+  puts "eco: $label max capacitance violations [sta::max_capacitance_violation_count]"
+  set spread [clock_eco::sink_spread [ord::get_db_block]]
+  lassign $spread early late early_pin late_pin
+  puts [format "eco: %s core_clk sinks from %.1f ps (%s) to %.1f ps (%s) at the slow corner: %.1f ps" \
+    $label $early $early_pin $late $late_pin [expr {$late - $early}]]
+  return $spread
 }
 
-extracted_timing before
+# Connectivity and placement before a round's edits.
+proc snapshot {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names "port [$bterm getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [list $pins $cells]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Legalise the new and resized cells with every other cell locked, then
+# route again each net whose pins changed or whose cells moved or changed.
+proc route_round {block before label} {
+  lassign $before old_pins old_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [cell_state $inst]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $nets $name]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names "port [$bterm getName]"
+    }
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [lsort $names]} {
+      dict set nets $name $net
+    }
+  }
+  puts "eco: $label: $changed new, resized or moved cells, [dict size $nets] nets with new pins"
+  global_route -end_incremental
+  if {[dict size $nets] == 0} {
+    return
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $label: wires of $destroyed nets removed, detailed routing from the guides"
+
+  set drt_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_eco_${label}_drc.rpt]
+  foreach {variable flag} {OR_SEED -or_seed OR_K -or_k} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend drt_args $flag $::env($variable)
+    }
+  }
+  detailed_route {*}$drt_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${label}_antennas.log
+  if {![design_is_routed]} {
+    error "eco: $label: the design has unrouted nets"
+  }
+  set violations 0
+  set stream [open $::env(REPORTS_DIR)/5_eco_${label}_drc.rpt]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $stream
+  if {$violations > 0} {
+    error "eco: $label: $violations routing violations left (5_eco_${label}_drc.rpt)"
+  }
+}
+
+set spread [extracted_timing before]
+remove_fillers
+
+set before [snapshot $block]
+global_route -start_incremental
+set splits 0
+set trims 0
+if {[lindex $spread 1] - [lindex $spread 0] > $clock_eco::window} {
+  set splits [clock_eco::split_tails $block]
+  if {$splits == 0} {
+    set trims [clock_eco::trim_early $block]
+  } else {
+    puts "eco: clock trim left for a later ECO, since the split nets have no extracted parasitics yet"
+  }
+}
+if {$splits + $trims > 0} {
+  lassign [clock_eco::sink_spread $block] early late early_pin late_pin
+  puts [format "eco: after the clock edits, estimated: core_clk sinks from %.1f ps (%s) to %.1f ps (%s): %.1f ps" \
+    $early $early_pin $late $late_pin [expr {$late - $early}]]
+}
+if {$dry_run} {
+  puts "eco: dry run ends after the clock edits"
+  exit
+}
 
 # Ports that meet logic directly. The scan stitch puts its gates on ports
 # after the flow's port buffers, and the repair steps leave some of them.
@@ -48,44 +216,20 @@ foreach port [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports without a buffer"
 
-set hold_margin 10
-set needs_hold [expr {[sta::worst_slack -min] < $hold_margin}]
-set needs_slew [expr {[sta::max_slew_violation_count] > 0}]
-set needs_setup [expr {[sta::worst_slack -max] < 0}]
-if {!$needs_hold && !$needs_slew && !$needs_setup && [llength $bare_ports] == 0} {
-  puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
-
-# cells as routed
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# port buffers
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach port $bare_ports {
   set port_net [$port getNet]
   set name [string map {[ _ ] {}} [$port getName]]
   set inner_net [odb::dbNet_create $block "${name}_port"]
   set buffer [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$port getIoType] eq "INPUT"} {
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner_net
-    }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $inner_net
   } else {
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner_net
-    }
     [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $port_net
   }
@@ -97,62 +241,25 @@ foreach port $bare_ports {
   $buffer setPlacementStatus PLACED
 }
 
-if {$needs_slew} {
+# The repairs keep every cell's pins where they are: no pin swaps, no
+# cloning and no buffer removal on the routed nets.
+set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+set hold_margin 10
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design -verbose
 }
-if {$needs_setup} {
-  repair_timing -setup -setup_margin 0 -verbose
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 {*}$repair_args
 }
-if {$needs_hold} {
+if {[sta::worst_slack -min] < $hold_margin} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_args
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 }
+route_round $block $before eco
 
-# Only new and resized cells move. Every other cell is locked while the
-# placer legalises them, and set back afterwards.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco: [llength $changed] new or resized cells"
-
-# Each net of a new, resized or moved cell is routed again.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 extracted_timing after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

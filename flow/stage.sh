@@ -27,7 +27,7 @@ case $stage in
              steps="do-cts";             result=4_cts.odb;    saved=cts.odb ;;
   route)     previous=cts;       inputs="$common flow/pre_global_route.tcl"
              steps="do-route";           result=5_route.odb;  saved=route.odb ;;
-  eco)       previous=route;     inputs="$common flow/eco.tcl flow/pre_final_report.tcl"
+  eco)       previous=route;     inputs="$common flow/eco.tcl flow/clock_eco.tcl flow/pre_final_report.tcl"
              steps="run RUN_SCRIPT=$root/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"; result=5_route.odb; saved=eco.odb ;;
   final)     previous=eco;       inputs="$common flow/pre_final_report.tcl"
              steps="do-finish do-gds";          result=6_final.odb;  saved=final.odb ;;
