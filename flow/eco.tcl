@@ -6,9 +6,9 @@
 #      latest core_clk sink gets a delay buffer ahead of its input;
 #   3. data repair: buffers on bare ports, then slew, setup and hold repair.
 # Only the new and resized cells are legalised. Detailed routing then starts
-# again from the guides of every net: with the routed wires kept, the router
-# of this OpenROAD routed every net a second time over them (over a million
-# violations in its first pass on the design of commit 0264131).
+# again from the guides of every net. The first extraction orders the routed
+# wires again and drops the router's patch shapes, so wires kept after it
+# are no longer clean: the router then saw over a million violations.
 # MARG_ECO_DRY_RUN=1 stops after the clock edits, before any repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -261,5 +261,9 @@ route_round $block $before eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-extracted_timing after
+# The database is written before the last extraction: extract_parasitics
+# orders the routed wires again and drops the router's patch shapes, which
+# left 24,827 V1 enclosure and corner-spacing errors in the GDS of the first
+# ECO on commit 0264131's route.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+extracted_timing after
