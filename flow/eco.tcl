@@ -7,8 +7,8 @@
 #   3. data repair: buffers on bare ports, then slew, setup and hold repair.
 # Only the new and resized cells are legalised. Detailed routing then starts
 # again from the guides of every net. The first extraction orders the routed
-# wires again and drops the router's patch shapes, so wires kept after it
-# are no longer clean: the router then saw over a million violations.
+# wires again, which drops the router's patch shapes (seen when it ran after
+# routing), and with the wires kept the router saw over a million violations.
 # MARG_ECO_DRY_RUN=1 stops after the clock edits, before any repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -79,11 +79,12 @@ it copied two::
 
 The repairs ran without pin swaps, cloning or buffer removal, so that no
 untouched cell's pins change. With only the changed nets' wires removed,
-the first try of this stage had the router find over a million violations
-in its first pass, so we stopped it; that try also ran out of memory once
-beside another detailed route. The stage then removed every wire and
-routed again from the guides: 52 minutes, a peak of 32.3 GB, no violation
-and no antenna violation. Its own extraction afterwards read::
+the first try of this stage on flow 12 had the router find over a million
+violations in its first pass, and it was stopped; an earlier trial on flow
+11's route was killed for memory beside flow 12's own detailed route. The
+stage then removed every wire and routed again from the guides: 52
+minutes, a peak of 32.3 GB, no violation and no antenna violation. Its own
+extraction afterwards read::
 
     eco: after slow setup -6.12 ps hold 36.74 ps
     eco: after fast setup 239.47 ps hold 8.73 ps
@@ -114,8 +115,8 @@ GDS merge also warned 13 times of joined M2 paths with short end segments,
 the 13 missing wires. The stage had extracted parasitics for its closing
 report before it wrote the database, and ``extract_parasitics`` orders the
 routed wires again in the database. The same extraction at the start of the
-stage explains the million violations of the first try, whose kept wires
-had lost their patches too.
+stage most likely explains the million violations of the first try, whose
+kept wires would have lost their patches too; that has not been tested.
 
 The stage now writes the database before its closing extraction. The first
 extraction still reorders the routed wires, which is harmless while every

@@ -11,8 +11,8 @@ synthesized, 76,787 placed in flow 12).
 **The block is not signed off.** The frozen RTL, synthesized with its
 register names kept, is routed at its freeze outline and repaired by the ECO
 stage on its extracted view (flow 12: the stages up to the route ran from
-commit 0264131, whose files for them this commit keeps, and the ECO and
-final stages from this commit's). The whole sign-off on that layout (sign-off 07) ended in
+commit 0264131 and the ECO and final stages from commit 50cef69; this
+commit keeps those files, with only a comment changed in `flow/eco.tcl`). The whole sign-off on that layout (sign-off 07) ended in
 SIGNOFF OPEN with 26 checks passed, rtl, drc, lvs, routing, grid, ir and
 macros among them, and two open: setup misses by 13.1 ps at SS on six paths
 into HB4's write data, and 26 pins exceed the slew limit at SS (9 at FF).
@@ -131,10 +131,12 @@ Open:
 - 26 pins exceed the 320 ps slew limit at SS (worst 381 ps) and 9 at FF
   (worst 324 ps). The ECO's `repair_design` found only 7 of them on its
   extracted view, so the stage and sign-off read slew differently.
-- The ECO stage routes every net again (45 to 52 minutes, 32 GB), because
-  its first extraction orders the routed wires again and drops the router's
-  patch shapes; an ECO that keeps untouched wires needs that extraction in
-  a session of its own. The stage's trim of early leaf drivers has not run
+- The ECO stage routes every net again (45 to 52 minutes, 32 GB). Kept
+  wires gave the router over a million violations, most likely because the
+  stage's first extraction orders the routed wires again, which was seen to
+  drop the router's patch shapes when the extraction came after routing; an
+  ECO that keeps untouched wires needs that extraction in a session of its
+  own, which is not written yet. The stage's trim of early leaf drivers has not run
   on a layout yet (it runs only when no buffer was copied).
 - The rtl check's pass rests partly on simulation: 288 of 33,237 compare
   points rest on 20,000 random cycles, and 145 registers behind
