@@ -683,7 +683,36 @@ group runs it on the RTL under Verilator, eleven runs by name:
        order, the non-finite count and the update window
 
 Sign-off also measures line and branch coverage of these runs and runs
-mutants of the RTL against them. The two-lane build is checked with the
+mutants of the RTL against them. Four of its mutants change nothing at the
+ports in legal operation, so the top-level testbench cannot catch them,
+and a unit test looks inside the unit for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Mutant
+     - Why the ports do not show it
+     - Unit test
+   * - BIST clock gate's test enable inverted, or its enable stuck open
+     - the idle engine's registers drive nothing that is read, so only
+       clock power changes
+     - ``tb_marg_sequencer`` counts the gated clock's edges while idle, in
+       a run and with ``scan_en`` high
+   * - a stuck bit of a flight word in the hazard tracker's unload lookup
+     - the first unload lookup comes three cycles after the last update
+       read has left the tracker's window
+     - ``tb_hazard`` looks up a word in flight at each age with each bit
+       set and cleared
+   * - a stuck bit of the triangle address word while it holds
+     - the bank interface takes bank and row from its own counters and
+       uses the word only to restart at 0
+     - ``tb_tri_addr`` checks every output in every cycle over whole
+       passes for six sizes
+
+``make -C tests/unit/sequencer mutants`` and ``make -C tests/unit/update
+mutants`` apply these mutants to copies of the RTL and show that the unit
+tests fail on each. The two-lane build is checked with the
 keyframe job by ``make bench-lanes2`` (``tests/lanes2``), outside
 sign-off. Scan shift, unknown values after reset and the targets that
 sign-off does not measure have their own scripts (*Alshain-MARG own

@@ -6,13 +6,13 @@ testbench must report at least one failure for it. A mutant whose edit
 does not apply, or whose run does not end with a result line, is an error.
 """
 
+import argparse
 import pathlib
 import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "seq" / "mutants"
 MAKEFILE = ROOT / "tests" / "unit" / "sequencer" / "Makefile"
 
 # (name, file, [(old, new), ...])
@@ -38,6 +38,12 @@ MUTANTS = [
      [("      phase_cycles <= 32'd1;", "      phase_cycles <= 32'd0;")]),
     ("BIST request beats a header", "rtl/marg_job_ctrl.sv",
      [("& ~job_open & ~hdr_valid & ~hdr_error;", "& ~job_open;")]),
+    # Both leave the BIST clock running in every cycle, which only the
+    # clock-gate check can see.
+    ("BIST clock gate test pin inverted", "rtl/marg_bist.sv",
+     [(".test_enable(scan_en),", ".test_enable(~scan_en),")]),
+    ("BIST clock gate enable stuck open", "rtl/marg_bist.sv",
+     [(".enable(start | busy),", ".enable(1'b1 | busy),")]),
 ]
 
 
@@ -52,12 +58,16 @@ def sources():
 
 
 def main():
-    BUILD.mkdir(parents=True, exist_ok=True)
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "seq" / "mutants",
+                        help="folder for the mutated copies and their runs")
+    build = parser.parse_args().out.resolve()
+    build.mkdir(parents=True, exist_ok=True)
     files = sources()
     killed = 0
     problems = 0
     for number, (name, target, edits) in enumerate(MUTANTS):
-        folder = BUILD / f"m{number}"
+        folder = build / f"m{number}"
         folder.mkdir(exist_ok=True)
         original = ROOT / target
         text = original.read_text()

@@ -1054,6 +1054,43 @@ module tb_marg_sequencer;
   endtask
 
   //--------------------------------------------------------------------
+  // BIST clock gate: shut while the engine is idle, open in a run and
+  // whenever scan_en is high
+  int bist_clock_edges;
+
+  always @(posedge dut.u_bist.gclk) begin
+    bist_clock_edges = bist_clock_edges + 1;
+  end
+
+  task automatic expect_bist_clock(input int cycles, input int expected, input string name);
+    int first;
+    first = bist_clock_edges;
+    core_wait(cycles);
+    check(bist_clock_edges - first == expected,
+          $sformatf("BIST clock %s: %0d edges in %0d core cycles, expected %0d", name, bist_clock_edges - first, cycles, expected));
+  endtask
+
+  task automatic test_bist_clock();
+    $display("BIST clock gate");
+    expect_bist_clock(200, 0, "idle");
+
+    expect_write(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
+    wait (bist_en === 1'b1);
+    #1;
+    expect_bist_clock(2000, 2000, "in a run");
+    wait_bist_idle();
+    clear_irq();
+    expect_bist_clock(200, 0, "idle after a run");
+
+    scan_en = 1'b1;
+    core_wait(2);
+    expect_bist_clock(100, 100, "idle with scan_en high");
+    scan_en = 1'b0;
+    core_wait(2);
+    expect_bist_clock(100, 0, "idle after scan_en falls");
+  endtask
+
+  //--------------------------------------------------------------------
   // core reset in each cycle of a core-register handshake
   task automatic test_reset_in_handshake(input bit write);
     logic [31:0] rdata;
@@ -1265,6 +1302,7 @@ module tb_marg_sequencer;
     bist_abort = 1'b0;
     bist_active = 1'b0;
     bist_runs_checked = 0;
+    bist_clock_edges = 0;
     last_read = 1'b0;
     last_rf_read = 1'b0;
     last_value = 1'b0;
@@ -1292,6 +1330,7 @@ module tb_marg_sequencer;
     test_jobs();
     test_irq_race();
     test_bist();
+    test_bist_clock();
     test_reset_in_handshake(1'b0);
     test_reset_in_handshake(1'b1);
     reset_both();

@@ -8,6 +8,8 @@ SEED ?= 1
 PYTHON ?= python3
 FMA_MODEL ?= $(ROOT)/tests/fma/fma_model.py
 FMA_SOURCES ?= $(filter-out $(RTL)/marg_fma.sv,$(wildcard $(RTL)/marg_fma_*.sv)) $(RTL)/marg_fma.sv
+HAZARD_RTL ?= $(RTL)/marg_hazard.sv
+TRI_ADDR_RTL ?= $(RTL)/marg_tri_addr.sv
 
 WRAPPERS := $(RTL)/marg_icg.sv $(CELLS)/ICGx1_ASAP7_75t_R.sv $(RTL)/marg_sram_sp.sv $(RTL)/marg_sram_rf.sv \
   $(MODELS)/fakeram_256x128.v $(MODELS)/fakeregfile_64x64.v
@@ -16,9 +18,9 @@ UNIT := $(RTL)/marg_tri_addr.sv $(RTL)/marg_update_fifo.sv $(RTL)/marg_lane.sv $
 SOURCES := $(RTL)/marg_pkg.sv $(WRAPPERS) $(FMA_SOURCES) $(UNIT)
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-MULTIDRIVEN -Wno-lint -Wno-style -Wno-INITIALDLY --x-assign unique --x-initial unique
 
-.PHONY: all hazard lanes4 lanes2 lint clean
+.PHONY: all hazard tri_addr lanes4 lanes2 lint mutants clean
 
-all: hazard lanes4 lanes2
+all: hazard tri_addr lanes4 lanes2
 
 $(BUILD)/case/jobs.txt: gen_update_case.py $(FMA_MODEL)
 	$(PYTHON) gen_update_case.py --out $(BUILD)/case --seed $(SEED) --passes 3,2 --fma-model $(FMA_MODEL)
@@ -26,15 +28,22 @@ $(BUILD)/case/jobs.txt: gen_update_case.py $(FMA_MODEL)
 hazard: $(BUILD)/hazard/Vtb_hazard
 	$(BUILD)/hazard/Vtb_hazard +seed=$(SEED)
 
+tri_addr: $(BUILD)/tri_addr/Vtb_tri_addr
+	$(BUILD)/tri_addr/Vtb_tri_addr +seed=$(SEED)
+
 lanes4: $(BUILD)/lanes4/Vtb_update $(BUILD)/case/jobs.txt
 	$(BUILD)/lanes4/Vtb_update +case=$(BUILD)/case +seed=$(SEED)
 
 lanes2: $(BUILD)/lanes2/Vtb_update $(BUILD)/case/jobs.txt
 	$(BUILD)/lanes2/Vtb_update +case=$(BUILD)/case +seed=$(SEED)
 
-$(BUILD)/hazard/Vtb_hazard: tb_hazard.sv $(RTL)/marg_hazard.sv
+$(BUILD)/hazard/Vtb_hazard: tb_hazard.sv $(HAZARD_RTL)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/hazard --top-module tb_hazard $(RTL)/marg_hazard.sv tb_hazard.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/hazard --top-module tb_hazard $(HAZARD_RTL) tb_hazard.sv
+
+$(BUILD)/tri_addr/Vtb_tri_addr: tb_tri_addr.sv $(TRI_ADDR_RTL)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/tri_addr --top-module tb_tri_addr $(TRI_ADDR_RTL) tb_tri_addr.sv
 
 $(BUILD)/lanes4/Vtb_update: tb_update.sv $(SOURCES)
 	mkdir -p $(@D)
@@ -52,5 +61,9 @@ lint:
 	verilator --lint-only -Wall lint.vlt $(RTL)/marg_pkg.sv $(RTL)/marg_icg.sv $(CELLS)/ICGx1_ASAP7_75t_R.sv $(FMA_SOURCES) $(RTL)/marg_tri_addr.sv \
 	  $(RTL)/marg_update_fifo.sv $(RTL)/marg_lane.sv $(RTL)/marg_update.sv --top-module marg_update -GLANES=2
 
+# Every mutant in mutants.py must make its unit test fail.
+mutants:
+	$(PYTHON) mutants.py
+
 clean:
-	rm -rf $(BUILD)/hazard $(BUILD)/lanes4 $(BUILD)/lanes2 $(BUILD)/case
+	rm -rf $(BUILD)/hazard $(BUILD)/tri_addr $(BUILD)/lanes4 $(BUILD)/lanes2 $(BUILD)/case

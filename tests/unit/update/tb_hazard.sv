@@ -62,6 +62,56 @@ module tb_hazard;
     return !gr && (bank & bank_write) != 0;
   endfunction
 
+  task automatic shift_model(input bit taken);
+    for (int age = DEPTH - 1; age > 0; age--) begin
+      model_valid[age] = model_valid[age-1];
+      model_gr[age] = model_gr[age-1];
+      model_word[age] = model_word[age-1];
+    end
+    model_valid[0] = taken;
+    model_gr[0] = update_gr;
+    model_word[0] = update_word;
+  endtask
+
+  // One lookup on each port against the words now in flight, with no bank
+  // write. expected is what a correct tracker answers, and the model must
+  // agree with it, so that a broken model cannot hide a broken tracker.
+  int directed_checks = 0;
+  int directed_errors = 0;
+
+  task automatic probe(input bit gr, input logic [10:0] word, input bit expected, input string what);
+    #1;
+    bank_write = '0;
+    update_valid = 1'b1;
+    update_gr = gr;
+    update_word = word;
+    unload_valid = 1'b1;
+    unload_gr = gr;
+    unload_word = word;
+    #1;
+    if (in_flight(gr, word) != expected) begin
+      $display("FAIL model: %s, word 0x%03h gr %0d", what, word, gr);
+      errors++;
+    end
+    if (update_stall !== expected || unload_stall !== expected) begin
+      if (directed_errors < 10) begin
+        $display("FAIL %s: word 0x%03h gr %0d, update stall %b unload stall %b, expected %b", what, word, gr, update_stall, unload_stall, expected);
+      end
+      directed_errors++;
+      errors++;
+    end
+    directed_checks++;
+  endtask
+
+  task automatic idle_cycle();
+    #1;
+    bank_write = '0;
+    update_valid = 1'b0;
+    unload_valid = 1'b0;
+    @(posedge clk);
+    shift_model(1'b0);
+  endtask
+
   initial begin
     int seed;
     bit expected_update;
@@ -106,14 +156,40 @@ module tb_hazard;
         unload_hits++;
       end
       @(posedge clk);
-      for (int age = DEPTH - 1; age > 0; age--) begin
-        model_valid[age] = model_valid[age-1];
-        model_gr[age] = model_gr[age-1];
-        model_word[age] = model_word[age-1];
+      shift_model(update_valid && !expected_update);
+    end
+
+    // Every age against every word bit, with the bit clear and set in the
+    // word in flight. The random words above never set bits 5 to 10.
+    for (int age = 0; age < DEPTH; age++) begin
+      for (int bit_index = 0; bit_index < 11; bit_index++) begin
+        for (int level = 0; level < 2; level++) begin
+          logic [10:0] word;
+          bit          gr;
+          repeat (DEPTH) idle_cycle();
+          word = 11'($urandom_range(2047));
+          word[bit_index] = level[0];
+          gr = 1'($urandom_range(1));
+
+          #1;
+          update_valid = 1'b1;
+          update_gr = gr;
+          update_word = word;
+          #1;
+          if (update_stall !== 1'b0) begin
+            $display("FAIL update read of word 0x%03h stalled with nothing in flight", word);
+            errors++;
+          end
+          @(posedge clk);
+          shift_model(1'b1);
+          repeat (age) idle_cycle();
+
+          probe(gr, word, 1'b1, $sformatf("lookup of the word in flight at age %0d", age));
+          probe(gr, word ^ (11'd1 << bit_index), 1'b0, $sformatf("lookup differing in bit %0d from the word at age %0d", bit_index, age));
+          probe(!gr, word, 1'b0, $sformatf("lookup of the other array than the word at age %0d", age));
+          idle_cycle();
+        end
       end
-      model_valid[0] = update_valid && !expected_update;
-      model_gr[0] = update_gr;
-      model_word[0] = update_word;
     end
 
     // every stall cause must have been seen
@@ -122,7 +198,7 @@ module tb_hazard;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS tb_hazard, %0d cycles, update stalls %0d on words in flight and %0d on bank writes, unload stalls %0d on words in flight", CYCLES, word_hits, bank_hits, unload_hits);
+      $display("PASS tb_hazard, %0d cycles, update stalls %0d on words in flight and %0d on bank writes, unload stalls %0d on words in flight, %0d directed lookups", CYCLES, word_hits, bank_hits, unload_hits, directed_checks);
       $finish;
     end else begin
       $display("FAIL tb_hazard: %0d errors", errors);

@@ -142,10 +142,14 @@ Open:
   points rest on 20,000 random cycles, and 145 registers behind
   `u_stream_in.crow_last`, whose three low bits synthesis ties to 1
   (`[[retimed]]`), never changed in them.
-- Two of 30 mutants and two of 20 control mutants survive (sign-off 07
-  lists them: an inverted test enable at the BIST clock gate, a stuck bit in
-  the hazard table's flight word, a stuck BIST start and a stuck word bit of
-  the triangle address); no better test has been written for them yet.
+- Two of 30 mutants and two of 20 control mutants survive sign-off 07's
+  draw (an inverted test enable at the BIST clock gate, a stuck bit in the
+  hazard table's flight word, a stuck BIST start and a stuck word bit of
+  the triangle address). None of them shows at the ports in legal
+  operation, so the top-level testbench cannot catch them. Unit tests now
+  catch all four (`make -C tests/unit/sequencer mutants`,
+  `make -C tests/unit/update mutants`), but sign-off counts only the
+  top-level testbench, so they stay survivors there.
 - The clock cells are placed by the tree builder and not from the drop map
   as the plan intended. Their drop is met on the routed layout.
 - The macros' 50 ps input hold is met by delay cells at their inputs rather
