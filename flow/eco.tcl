@@ -5,14 +5,32 @@
 #      extracted ones): a leaf driver whose sinks come well ahead of the
 #      latest core_clk sink gets a delay buffer ahead of its input;
 #   3. data repair: buffers on bare ports, then slew, setup and hold repair.
-# Only the new and resized cells are legalised. Detailed routing then starts
-# again from the guides of every net. The first extraction orders the routed
-# wires again, which drops the router's patch shapes (seen when it ran after
-# routing), and with the wires kept the router saw over a million violations.
+# Only the new and resized cells are legalised, and only the nets that they
+# touch are routed again.
 # MARG_ECO_DRY_RUN=1 stops after the clock edits, before any repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_DIR)/pre_final_report.tcl
+
+# Extraction runs in a child session of this script, which writes only the
+# SPEF, because extract_parasitics orders the routed wires again and drops
+# the detailed router's patch shapes from the database that it reads.
+set spef $::env(RESULTS_DIR)/5_eco.spef
+if {[info exists ::env(MARG_ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+file delete $spef
+set ::env(MARG_ECO_EXTRACT) 1
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+  > $::env(LOG_DIR)/5_3_eco_extract.log 2>@1
+unset ::env(MARG_ECO_EXTRACT)
+if {![file exists $spef]} {
+  error "eco: the extraction session wrote no $spef (see 5_3_eco_extract.log)"
+}
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -25,11 +43,8 @@ source $::env(FLOW_DIR)/clock_eco.tcl
 
 set dry_run [expr {[info exists ::env(MARG_ECO_DRY_RUN)] && $::env(MARG_ECO_DRY_RUN) eq "1"}]
 
-# The routed wires give the parasitics, as at sign-off.
-proc extracted_timing {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_$label.spef
-  write_spef $spef
+# Parasitics extracted from the routed wires, as at sign-off
+proc extracted_timing {label spef} {
   read_spef $spef
   foreach scene {slow fast} {
     puts [format "eco: %s %s setup %.2f ps hold %.2f ps" $label $scene \
@@ -129,18 +144,35 @@ proc route_round {block before label} {
   if {[dict size $nets] == 0} {
     return
   }
-  set destroyed 0
-  foreach net [$block getNets] {
+  foreach net [dict values $nets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
     }
   }
-  puts "eco: $label: wires of $destroyed nets removed, detailed routing from the guides"
 
-  set drt_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_eco_${label}_drc.rpt]
+  # A detailed route on a routed block can stop on a pin without access
+  # (DRT-1231) or leave violations on nets that it did not touch. We then
+  # remove every wire and route again from the guides, which costs about
+  # three times as long.
+  if {[catch {detailed_route_checked $label incremental} message]} {
+    puts "eco: $label: incremental detailed route failed: $message"
+    set destroyed 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "eco: $label: wires of $destroyed nets removed, detailed routing from the guides"
+    detailed_route_checked $label full
+  }
+}
+
+proc detailed_route_checked {label pass} {
+  set report $::env(REPORTS_DIR)/5_eco_${label}_${pass}_drc.rpt
+  set drt_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -output_drc $report]
   foreach {variable flag} {OR_SEED -or_seed OR_K -or_k} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
       lappend drt_args $flag $::env($variable)
@@ -153,12 +185,12 @@ proc route_round {block before label} {
     detailed_route {*}$drt_args
     incr rounds
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${label}_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${label}_${pass}_antennas.log
   if {![design_is_routed]} {
     error "eco: $label: the design has unrouted nets"
   }
   set violations 0
-  set stream [open $::env(REPORTS_DIR)/5_eco_${label}_drc.rpt]
+  set stream [open $report]
   foreach line [split [read $stream] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -166,11 +198,12 @@ proc route_round {block before label} {
   }
   close $stream
   if {$violations > 0} {
-    error "eco: $label: $violations routing violations left (5_eco_${label}_drc.rpt)"
+    error "eco: $label: $violations routing violations left ([file tail $report])"
   }
+  puts "eco: $label: $pass detailed route clean"
 }
 
-set spread [extracted_timing before]
+set spread [extracted_timing before $spef]
 remove_fillers
 
 set before [snapshot $block]
@@ -244,12 +277,12 @@ foreach port $bare_ports {
 # The repairs keep every cell's pins where they are: no pin swaps, no
 # cloning and no buffer removal on the routed nets.
 set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+# The margins cover the nets that are routed again after the repair.
+set setup_margin 10
 set hold_margin 10
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design -verbose
-}
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 {*}$repair_args
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 }
 if {[sta::worst_slack -min] < $hold_margin} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -261,9 +294,4 @@ route_round $block $before eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-# The database is written before the last extraction: extract_parasitics
-# orders the routed wires again and drops the router's patch shapes, which
-# left 24,827 V1 enclosure and corner-spacing errors in the GDS of the first
-# ECO on commit 0264131's route.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-extracted_timing after
