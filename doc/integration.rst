@@ -244,19 +244,18 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 12 after the ECO
-stage, which is not signed off (see below).
+Every view of today's build comes from the layout of flow 13, which is not
+signed off (see below).
 
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of flow 12 is routed with no
+* The block is not signed off. The layout of flow 13 is routed with no
   router or DRC violation, passes LVS, the rtl check and the bench on its
-  final netlist, and meets hold at every corner, capacitance, port buffers,
-  drop and the 80 ps skew limit (71.7 ps). Setup misses by 13.1 ps at SS on
-  six paths into HB4's write data, and 26 pins exceed the slew limit at SS
-  (9 at FF). The pending list in ``signoff/pending`` has every open item
-  with its figure.
+  final netlist, and meets setup and hold at every corner in both modes,
+  capacitance, port buffers, drop and the 80 ps skew limit (70.9 ps).
+  14 pins exceed the slew limit at SS (worst 397 ps), none at FF. The
+  pending list in ``signoff/pending`` has every open item with its figure.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

@@ -562,9 +562,12 @@ delay to a load gets a copy halfway to the loads beyond half that delay,
 fed from its own input net, and takes those loads off its net. When no
 buffer needs a copy, a leaf driver whose sinks arrive more than 70 ps
 ahead of the latest sink gets a delay buffer ahead of its input, as after
-the tree. The same stage then buffers bare ports and repairs slew,
-capacitance, setup and hold (10 ps margin) on the extracted view, and
-routes the block again.
+the tree. The same stage then buffers bare ports and repairs slew and
+capacitance (10% margin), setup and hold (10 ps margin each) on the
+extracted view, and routes the changed nets again. The margins cover what
+the new routes of those nets cost. The extraction gives every via the
+platform's resistance, since the technology LEF gives the cut layers none,
+and it then reads the same slack as sign-off.
 
 Power grid and bump map
 -----------------------

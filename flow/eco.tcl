@@ -36,6 +36,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(MARG_SDC)
+# Each stage script of the flow sets its own dont-use list, and load_design
+# sets none, so without this line the repairs took any cell of the kit.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/pre_final_report.tcl

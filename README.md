@@ -6,24 +6,26 @@ as one AXI4-Stream packet, eliminates up to 15 dropped states by Schur
 complement with LDLT pivoting, and streams the prior on the kept states back
 out. It is one flat hardened block, `marg`, in ASAP7 at 900 MHz, with five
 FP32 FMA units, eight SRAM macros and about 76,000 cells (76,041
-synthesized, 76,787 placed in flow 12).
+synthesized, 76,801 placed in flow 13).
 
 **The block is not signed off.** The frozen RTL, synthesized with its
 register names kept, is routed at its freeze outline and repaired by the ECO
-stage on its extracted view (flow 12: the stages up to the route ran from
-commit 0264131 and the ECO and final stages from commit 50cef69; this
-commit keeps those files, with only a comment changed in `flow/eco.tcl`). The whole sign-off on that layout (sign-off 07) ended in
-SIGNOFF OPEN with 26 checks passed, rtl, drc, lvs, routing, grid, ir and
-macros among them, and two open: setup misses by 13.1 ps at SS on six paths
-into HB4's write data, and 26 pins exceed the slew limit at SS (9 at FF).
-Hold is met at every corner in both modes, and all nine own scripts pass,
-skew at 71.7 ps against 80 ps included.
+stage on its extracted view (flow 13: the stages up to the route ran from
+commit 0264131, and the ECO and final stages from commit 453df8a). The whole
+sign-off on that layout (sign-off 08) met setup and hold at every corner in
+both modes, with rtl, drc, lvs, routing, grid, ir and macros among its 26
+passed checks. It ended in SIGNOFF FAIL only because the pending list still
+named the setup miss of flow 12, and one check is open: 14 pins exceed the
+slew limit at SS, driven by hold delay cells that the ECO took as buffers
+for lack of a dont-use list. This commit's ECO sets that list, and its run
+on the same route (flow 14) is not signed off yet. All nine own scripts
+pass, skew at 70.9 ps against 80 ps included.
 
-![Routed layout](runs/flow_12_routed.png)
+![Routed layout](runs/flow_13_routed.png)
 
-The picture is the routed GDS of flow 12 after the ECO stage, on M2 to M7:
-the five HB banks along the north edge, the keep-out in the northeast
-corner with the DB pair below it, and GR upright under HB3 and HB4.
+The picture is the routed GDS of flow 13, on M2 to M7: the five HB banks
+along the north edge, the keep-out in the northeast corner with the DB pair
+below it, and GR upright under HB3 and HB4.
 
 ## RTL freeze
 
@@ -35,34 +37,33 @@ report, a review or a failing test.
 
 ## Targets against measured results
 
-Layout figures come from flow 12 after the ECO stage and sign-off 07 on it,
-described in `runs/flow_12_eco.rst` (the same route without the ECO is
-sign-off 05 there). Flow 11 (`runs/flow_11_leaf_gates.rst`) is the previous
-synthesis, whose register names the rtl check could not pair.
+Layout figures come from flow 13 and sign-off 08 on it, described in
+`runs/flow_13_eco.rst`. Flow 12 (`runs/flow_12_eco.rst`) is the same route
+with the previous ECO stage (sign-off 07) and without any (sign-off 05).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | sign-off bench group, runs `keyframe` and `power_virus` | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
-| Synthesized logic cells | at most 104,000 | 69,646 (76,041 cells) | sign-off size, sign-off 07 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, sign-off 07 and CI | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 07 and CI | met |
-| Bench on the final netlist, BIST from APB included | every run passes | 22 of 22 (both netlists, three random starts and all ones) | sign-off gatesim, sign-off 07 | met |
-| Final netlist against the RTL | proved | passes; 288 of 33,237 compare points rest on 20,000 random cycles, not on a proof, and 145 registers behind `u_stream_in.crow_last` (`[[retimed]]`) never changed in them | sign-off rtl and equiv, sign-off 07 | met, with that reservation |
-| Setup, `func` and `shift`, extracted | no negative slack | func -13.1 ps SS (6 endpoints into HB4's `wd_in`), +163.4 TT, +232.5 FF; shift +589.5 SS | sign-off slack, sign-off 07 | open |
-| Hold, `func` and `shift`, extracted | no negative slack | +36.7 ps SS, +18.7 TT, +9.2 FF, the same in both modes | sign-off slack, sign-off 07 | met |
-| Slew and capacitance | Liberty's limits | 26 pins over 320 ps at SS, worst 381 ps; 9 at FF, worst 324 ps; capacitance met | sign-off electrical, sign-off 07 | open |
-| Port buffers | every port | met | sign-off electrical, sign-off 07 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts; the kit's deck finds nothing | sign-off routing and drc, sign-off 07 | met |
-| LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 07 | met |
-| Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 07 | met |
-| IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 07 | met |
-| Power, power-virus workload | reported | 57.6 mW at TT over the update passes (clock 9.7 mW, macros 23.3 mW) | sign-off power, sign-off 07 | reported |
-| Skew within core_clk | 80 ps over every sink | 71.7 ps at SS in func, 53.2 at FF; 68.3 ps at SS in shift | `scripts/clock_skew.py`, flow 12 | met |
-| SLVT share of cells | at most 28% | 4.30% | `scripts/slvt_share.py`, flow 12 | met |
-| Utilization at RTL freeze | 52% | 53.05% (own script, with the tree's gate copies and hold cells) | `scripts/utilization.py`, flow 12 | met |
-| Scan flush through every chain | every chain shifts | 17 of 17 chains, 10,442 flops | `scripts/scan_flush.py`, flow 12 | met |
-| No unknown control output after reset | none | 0 of 1,799 samples, RTL and final netlist | `scripts/xcheck.py`, flow 12 | met |
+| Synthesized logic cells | at most 104,000 | 69,646 (76,041 cells) | sign-off size, sign-off 08 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors are caught by unit tests | sign-off mutants, sign-off 08 and CI; `make -C tests/unit/sequencer mutants`, `make -C tests/unit/update mutants` | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 08 and CI | met |
+| Bench on the final netlist, BIST from APB included | every run passes | 22 of 22 (both netlists, three random starts and all ones) | sign-off gatesim, sign-off 08 | met |
+| Final netlist against the RTL | proved | passes; 288 of 33,237 compare points rest on 20,000 random cycles, not on a proof, and 145 registers behind `u_stream_in.crow_last` (`[[retimed]]`) never changed in them | sign-off rtl and equiv, sign-off 08 | met, with that reservation |
+| Setup, `func` and `shift`, extracted | no negative slack | func +14.9 ps SS, +159.1 TT, +228.2 FF; shift +589.7 SS | sign-off slack, sign-off 08 | met |
+| Hold, `func` and `shift`, extracted | no negative slack | +35.9 ps SS, +17.5 TT, +7.8 FF, the same in both modes | sign-off slack, sign-off 08 | met |
+| Slew and capacitance | Liberty's limits | 14 pins over 320 ps at SS, worst 397 ps; none at FF; capacitance met | sign-off electrical, sign-off 08 | open |
+| Port buffers | every port | met | sign-off electrical, sign-off 08 | met |
+| Routing and DRC | no violation | 0 router violations, opens or shorts; the kit's deck finds nothing | sign-off routing and drc, sign-off 08 | met |
+| LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 08 | met |
+| Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 08 | met |
+| IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 08 | met |
+| Power, power-virus workload | reported | 57.6 mW at TT over the update passes (clock 9.7 mW, macros 23.3 mW) | sign-off power, sign-off 08 | reported |
+| Skew within core_clk | 80 ps over every sink | 70.9 ps at SS in func, 53.0 at FF; 67.5 ps at SS in shift | `scripts/clock_skew.py`, flow 13 | met |
+| SLVT share of cells | at most 28% | 4.31% | `scripts/slvt_share.py`, flow 13 | met |
+| Utilization at RTL freeze | 52% | 53.06% (own script, with the tree's gate copies and hold cells) | `scripts/utilization.py`, flow 13 | met |
+| Scan flush through every chain | every chain shifts | 17 of 17 chains, 10,442 flops | `scripts/scan_flush.py`, flow 13 | met |
+| No unknown control output after reset | none | 0 of 1,799 samples, RTL and final netlist | `scripts/xcheck.py`, flow 13 | met |
 
 ## Tools needed
 
@@ -91,8 +92,9 @@ Other targets: `make bench` (the bench outside sign-off), `make bench-lanes2`,
 `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` (one flow
 stage at a time under `build/flow`; `eco` reads the routed block from
 extracted parasitics, copies clock-tree buffers whose far loads see a long
-wire, buffers bare ports, repairs slew, setup and hold, and routes the block
-again from the guides, about an hour), `make own-signoff` (the project's own
+wire, buffers bare ports, repairs slew, setup and hold with margins, and
+routes the changed nets again, or the whole block from the guides if that
+fails, about 75 minutes), `make own-signoff` (the project's own
 sign-off scripts, described in *Alshain-MARG own sign-off scripts*), `make views` (GDS, LEF,
 Liberty a corner, netlist, SPEF, SDC into `build/views`) and `make signoff`
 (all of it from a clean checkout, which takes hours and stays out of CI).
@@ -112,37 +114,38 @@ Closed:
   a scan enable with its own buffer tree, clock gates copied at leaf level
   with a trim after the tree, the HB row mirrored so that each macro's gate
   stands at its clock pin, a clean detailed route, an ECO stage on the
-  extracted view, fill and GDS (flow 12), and the hand-off views
+  extracted view, fill and GDS (flows 12 and 13), and the hand-off views
   (`make views`).
-- The rtl check: the final netlist of flow 12 passes against the RTL.
-- Skew over every core_clk sink (71.7 ps at SS), after the ECO stage's copy
-  of two far-loaded tree buffers (flow 12).
-- Hold at every corner in both modes, capacitance and port buffers (flow 12).
+- The rtl check: the final netlist of flow 13 passes against the RTL.
+- Skew over every core_clk sink (70.9 ps at SS), after the ECO stage's copy
+  of two far-loaded tree buffers (flows 12 and 13).
+- Setup and hold at every corner in both modes, capacitance and port
+  buffers (flow 13), after the ECO stage's extraction got the vias'
+  resistance and its repairs a margin.
 - GR's supply on the grid: grid, macros and LVS pass, and both rails' drop
-  and the drop at every clock cell are solved and met (flows 10 to 12).
-- A full sign-off run and every own script on flows 10, 11 and 12
-  (sign-offs 03 to 07); sign-off 07 recorded `runs/signoff.csv`.
+  and the drop at every clock cell are solved and met (flows 10 to 13).
+- A full sign-off run and every own script on flows 10 to 13 (sign-offs 03
+  to 08); sign-off 08 recorded `runs/signoff.csv`.
 
 Open:
 
-- Setup misses by 13.1 ps at SS on 6 paths from `u_sequencer.u_bist.bist_en`
-  into HB4's write data. The ECO's own extraction read -6.1 ps there, and
-  its setup repair aims at 0 ps, so it needs a margin and a second round.
-- 26 pins exceed the 320 ps slew limit at SS (worst 381 ps) and 9 at FF
-  (worst 324 ps). The ECO's `repair_design` found only 7 of them on its
-  extracted view, so the stage and sign-off read slew differently.
-- The ECO stage routes every net again (45 to 52 minutes, 32 GB). Kept
-  wires gave the router over a million violations, most likely because the
-  stage's first extraction orders the routed wires again, which was seen to
-  drop the router's patch shapes when the extraction came after routing; an
-  ECO that keeps untouched wires needs that extraction in a session of its
-  own, which is not written yet. The stage's trim of early leaf drivers has not run
-  on a layout yet (it runs only when no buffer was copied).
+- 14 pins exceed the 320 ps slew limit at SS (worst 397 ps at `_098985_/C`),
+  none at FF (sign-off 08). The worst nets are driven by `HB1xp67` hold
+  delay cells in RVT that the ECO's `repair_design` inserted as buffers,
+  because the ECO session set no dont-use list (ORFS sets it inside each
+  stage's own script). The ECO stage of this commit sets the list; its run
+  on the same route (flow 14) had not finished when this commit was made.
+- The ECO's detailed route of the changed nets alone stopped on two
+  untouched flip-flops' scan-enable pins (DRT-1231, no access point), so the
+  stage fell back to routing every net again (53 minutes, 32 GB). Why those
+  pins lost their access with the other wires kept has not been looked
+  into. The stage's trim of early leaf drivers has not run on a layout yet
+  (it runs only when no buffer was copied).
 - The rtl check's pass rests partly on simulation: 288 of 33,237 compare
   points rest on 20,000 random cycles, and 145 registers behind
   `u_stream_in.crow_last`, whose three low bits synthesis ties to 1
   (`[[retimed]]`), never changed in them.
-- Two of 30 mutants and two of 20 control mutants survive sign-off 07's
+- Two of 30 mutants and two of 20 control mutants survive sign-off 08's
   draw (an inverted test enable at the BIST clock gate, a stuck bit in the
   hazard table's flight word, a stuck BIST start and a stuck word bit of
   the triangle address). None of them shows at the ports in legal
