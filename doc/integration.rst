@@ -244,18 +244,14 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 13, which is not
-signed off (see below).
+Every view of today's build comes from the layout of flow 14, which passed
+the whole sign-off (sign-off 09).
 
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of flow 13 is routed with no
-  router or DRC violation, passes LVS, the rtl check and the bench on its
-  final netlist, and meets setup and hold at every corner in both modes,
-  capacitance, port buffers, drop and the 80 ps skew limit (70.9 ps).
-  14 pins exceed the slew limit at SS (worst 397 ps), none at FF. The
-  pending list in ``signoff/pending`` has every open item with its figure.
+* Sign-off ran the kit's DRC deck on 87 of the die's 432 windows. The
+  router's own check covers the whole die and found no violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.
