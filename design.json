@@ -80,7 +80,8 @@
       "+test=exact",
       "+test=apb",
       "+test=resets",
-      "+test=power_virus"
+      "+test=power_virus",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -393,7 +393,8 @@ to a read-only register is ignored and ends without an error.
      - ``BIST_CTRL``
      - core
      - WO
-     - [0] ``START``: writing 1 requests a BIST run; reads zero
+     - [0] ``START``: writing 1 requests a BIST run and writing 0 does
+       nothing; reads zero
    * - 0x034
      - ``BIST_STATUS``
      - core

@@ -325,6 +325,11 @@ on even cycles, the last at cycle 2,398, so a pass takes
 ``2,399 + L = 2,408`` cycles, within 2,416. The gradient tail reads one GR
 word every cycle in both builds. The power-virus run prints the largest
 pass of its job as ``FIGURE pass_cycles N``, read from ``PERF_PASS``.
+Every pass takes exactly this long, so after a job of ``P`` passes
+``PERF_PASS`` reads 1,209 and ``PERF_UPDATE`` reads
+``1,248 (P - 1) + 1,209`` with four lanes (18,681 for the keyframe job).
+With two lanes the passes start 2,448 cycles apart, and the two registers
+read 2,408 and ``2,448 (P - 1) + 2,408``.
 
 Writes follow a fixed schedule and never stall. The hazard tracker
 stalls a read that would meet a write on the same bank in the same cycle
@@ -462,8 +467,9 @@ event also uses a four-phase handshake, the receiving side acts only on a
 rising request, and events are masked while either side's synchronized
 reset is seen, so a reset of one domain alone never raises ``irq_done``
 (review finding R3). The job-done and BIST-done events each have their
-own handshake, and events that arrive while a handshake is in progress
-merge into one. Nothing else crosses between the domains.
+own handshake. An event that arrives while its handshake is in progress
+is sent when that handshake ends, and several such events merge into
+one. Nothing else crosses between the domains.
 
 Full scan uses 16 chains on core_clk and one on apb_clk, so no chain
 mixes clocks. Plain flip-flops are swapped for SDFH cells after floorplan
@@ -636,7 +642,7 @@ The top-level testbench in ``tb/`` was written from *Alshain-MARG
 interface*. It drives only the ports, compares every prior beat with the
 model's, checks the AXI4-Stream rules and the padding lanes on every
 beat, and reads the job registers after its jobs. Sign-off's bench
-group runs it on the RTL under Verilator, eleven runs by name:
+group runs it on the RTL under Verilator, twelve runs by name:
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +652,8 @@ group runs it on the RTL under Verilator, eleven runs by name:
      - Contents
    * - ``keyframe``
      - one job with ``m = 15`` and the solver always ready, with 15 passes
-       expected, ``pass_cycles`` against its bound and ``CONFIG``
+       expected, ``pass_cycles`` against its bound, ``PERF_FACTOR``
+       against the 11,844 cycles of section "Job timing" and ``CONFIG``
    * - ``landmarks``
      - small jobs back to back, random gaps from the builder and random
        ready from the solver
@@ -657,7 +664,9 @@ group runs it on the RTL under Verilator, eleven runs by name:
    * - ``errors``
      - bad tag, ``m = 0``, a reserved bit set, ``tlast`` on the header, an
        early and a missing ``tlast``, each followed by a good job, first
-       one at a time and then back to back behind open jobs
+       one at a time and then back to back behind open jobs, and two
+       header-only jobs whose second ``DONE`` must arrive after the first
+       is cleared
    * - ``pivots``
      - zero pivots of both signs, negative, too large, infinite, NaN and
        subnormal pivots, and infinite couplings
@@ -672,9 +681,10 @@ group runs it on the RTL under Verilator, eleven runs by name:
        cancellations in FACTOR and in every lane, which reach the sticky
        bit and the normalization shifts that random data leaves alone
    * - ``apb``
-     - reset values, read-only and write-only registers, 24 bad
-       addresses, the interrupt, BIST runs and refusals, a job during
-       BIST, and 20 races between a header and a BIST request
+     - reset values, read-only and write-only registers, a 0 written to
+       ``BIST_CTRL``, 24 bad addresses, the interrupt, BIST runs and
+       refusals, a job during BIST, and 20 races between a header and a
+       BIST request
    * - ``resets``
      - both resets at the minimum length from random traffic, each reset
        alone after one and two jobs, an access in the first cycle after a
@@ -684,11 +694,17 @@ group runs it on the RTL under Verilator, eleven runs by name:
    * - ``power_virus``
      - the keyframe job of section "Power virus", with the ``STATUS.PHASE``
        order, the non-finite count and the update window
+   * - ``corners``
+     - an ``m = 1`` job with lane 0 sums that normalize by 45 and 47 places
+       and ``v`` words that round up to 2^-126, then four ``m = 2`` jobs
+       sent one on each phase of the FACTOR frame, all with pivots whose
+       seed rests on a single carry of the seed adder
 
 Sign-off also measures line and branch coverage of these runs and runs
-mutants of the RTL against them. Four of its mutants change nothing at the
-ports in legal operation, so the top-level testbench cannot catch them,
-and a unit test looks inside the unit for each:
+mutants of the RTL against them. We ran its default draw and three more
+(``--seed 2`` to ``4``). The mutants below change nothing at the ports in
+legal operation, so the top-level testbench cannot catch them, and a unit
+test looks inside the unit for each:
 
 .. list-table::
    :header-rows: 1
@@ -702,22 +718,53 @@ and a unit test looks inside the unit for each:
        clock power changes
      - ``tb_marg_sequencer`` counts the gated clock's edges while idle, in
        a run and with ``scan_en`` high
-   * - a stuck bit of a flight word in the hazard tracker's unload lookup
+   * - reset value of the BIST engine's drain flag
+     - the flag is read only during a run, and every start clears it
+     - ``tb_marg_sequencer`` reads the flag after each reset
+   * - a lane's clock gate stuck open
+     - a lane loads its operands on their own enables and its result is
+       used only with a valid write, so only clock power changes
+     - ``tb_update`` counts every lane's clock edges while a job loads
+   * - a stuck bit or a wrong age of a flight word in the hazard tracker
      - the first unload lookup comes three cycles after the last update
-       read has left the tracker's window
+       read has left the tracker's window, and reads of each kind rise
+       strictly within a pass, so a shifted entry never matches
      - ``tb_hazard`` looks up a word in flight at each age with each bit
        set and cleared
-   * - a stuck bit of the triangle address word while it holds
+   * - a stuck bit of the triangle address word, or a wrong word after
+       the last one
      - the bank interface takes bank and row from its own counters and
        uses the word only to restart at 0
      - ``tb_tri_addr`` checks every output in every cycle over whole
        passes for six sizes
+   * - the load counter's wrap value in the bank interface
+     - the first beat of every packet selects the first place directly
+     - ``tb_update`` checks that every place counter is back at bank 0,
+       row 0 after a whole triangle
+   * - an extra DGRAD update of lane 2 or 3 in FACTOR
+     - it changes only ``y[i]`` for ``i >= m``, which nothing reads and
+       every packet loads again
+     - ``tb_marg_pivot`` checks that those entries are written back
+       unchanged, in an ``m = 10`` job after an ``m = 15`` one
+   * - the longest-pass compare of ``PERF_PASS`` stuck true
+     - with four lanes every pass takes exactly ``pass_cycles``
+     - ``tb_job_ctrl`` runs passes of unequal length, the longest first
+   * - bit 20 of the UPDATE span counter stuck at 0
+     - an UPDATE span is at most about 18,700 cycles
+     - ``tb_job_ctrl`` runs a span of 1,049,429 cycles
 
-``make -C tests/unit/sequencer mutants`` and ``make -C tests/unit/update
-mutants`` apply these mutants to copies of the RTL and show that the unit
-tests fail on each. The two-lane build is checked with the
-keyframe job by ``make bench-lanes2`` (``tests/lanes2``), outside
-sign-off. Scan shift, unknown values after reset and the targets that
-sign-off does not measure have their own scripts (*Alshain-MARG own
-sign-off scripts*). What ran and what it gave is kept with the runs.
+One more survivor, bit 0 of the shift amount inverted in the FMA's
+``shift_raw > 97`` compare, is equivalent: ``x > 97`` equals ``x >= 98``,
+and 98 is even, so ``x`` and ``x`` with bit 0 inverted always compare
+alike (all 2,048 values of the 11-bit amount were checked).
+
+The ``mutants`` targets of ``tests/unit/sequencer``, ``tests/unit/update``,
+``tests/unit/pivot`` and ``tests/unit/job_ctrl`` apply these mutants to
+copies of the RTL and show that the unit tests fail on each.
+
+The two-lane build is checked with the keyframe job by ``make
+bench-lanes2`` (``tests/lanes2``), outside sign-off. Scan shift, unknown
+values after reset and the targets that sign-off does not measure have
+their own scripts (*Alshain-MARG own sign-off scripts*). What ran and what
+it gave is kept with the runs.
 

@@ -529,6 +529,96 @@ def exact():
     return case
 
 
+# Pivots found by running the seed unit over every table input. Bits 7:4
+# of each seed sum are ones and bits 3:0 of its two rows give no carry, so
+# the seed's last bit rests on the adder's carry into bit 4. A seed one
+# unit higher would also round r differently.
+CARRY_PIVOTS = [0x3FC9A037, 0x3FD118B4, 0x40510801, 0x3FEB3601, 0x40754209]
+PLANT_ROWS = range(48, 56)
+SMALLEST = Fraction(2) ** -126
+
+
+def reciprocal_from(d, x0):
+    return fp32.fma(x0, fp32.fma(fp32.negate(d), x0, fp32.ONE), x0)
+
+
+def carry_coupling(r):
+    """Coupling word whose product with r rounds up to 2^-126 from below."""
+    value = exact_value(r)
+    guess = float32(float(SMALLEST / value))
+    for word in range(guess - 4, guess + 5):
+        if SMALLEST - Fraction(2) ** -151 <= value * exact_value(word) < SMALLEST:
+            return word
+    raise SystemExit("gen_cases: no coupling rounds up to 2^-126 for r = 0x%08x" % r)
+
+
+def shallow_cancel(a, b, depth):
+    """Addend that leaves a * b + c with its leading one depth places below 2^(ea + eb)."""
+    product = exact_value(a) * exact_value(b)
+    weight = top_bit(exact_value(a)) + top_bit(exact_value(b))
+    return (1 if product > 0 else -1) * Fraction(2) ** (weight - depth) - product
+
+
+def corner_job(rng, job_id):
+    """m = 1 with a carry pivot, lane 0 cancellations and v at the underflow edge.
+
+    The planted rows have power-of-two couplings, so a * b keeps its leading
+    one at window bit 46 and the cancelled sums start at bits 29 and 27.
+    """
+    kept, coupling, dropped = split_system(spd(rng, KEPT + 1), 1)
+    dropped[0][0] = CARRY_PIVOTS[0]
+    r = fp32.reciprocal(CARRY_PIVOTS[0])
+    row = coupling[0]
+    for i in PLANT_ROWS:
+        row[i] = exact_word(rng.choice((1, -1)) * Fraction(2) ** rng.randint(0, 2))
+
+    # Lane 0 columns
+    for n, c in enumerate(range(0, 32, 4)):
+        v = fp32.fma(fp32.negate(r), row[c], fp32.NEG_ZERO)
+        for i in PLANT_ROWS:
+            addend = shallow_cancel(row[i], v, 17 if (n + i) % 2 else 19)
+            kept[i][c] = kept[c][i] = exact_word(addend)
+
+    # v of -2^-126 after a round carry, added to zeros
+    tiny = carry_coupling(r)
+    for c in (1, 2, 3):
+        row[c] = tiny
+        require(fp32.fma(fp32.negate(r), tiny, fp32.NEG_ZERO) == 0x80800000, "corner v")
+        for i in PLANT_ROWS:
+            kept[i][c] = kept[c][i] = 0
+    gradient = [uniform(rng) for _ in range(KEPT)]
+    return build_load_packet(job_id, kept, gradient, dropped, [uniform(rng)], coupling)
+
+
+def corners():
+    """Seed carries, lane 0 normalization, the underflow edge and FACTOR start phases.
+
+    The four m = 2 jobs differ in D[1][0], so each step 0 has its own w[1].
+    The corners run sends them on the four start phases of the FACTOR frame.
+    """
+    case = Case("corners")
+    rng = random.Random(110)
+    for pivot in CARRY_PIVOTS:
+        x0 = fp32.recip_seed(pivot)
+        require(reciprocal_from(pivot, x0) != reciprocal_from(pivot, x0 + (1 << 9)), "carry pivot 0x%08x" % pivot)
+
+    (info,) = case.add(corner_job(rng, 0xA001))
+    require(info["passes"] == 1 and info["nonfinite"] == 0, "corner job is not clean")
+    case.notes.append("job 0: m = 1, pivot 0x%08x, lane 0 sums at window bits 29 and 27 on rows %d to %d, "
+                      "v = -2^-126 on columns 1 to 3" % (CARRY_PIVOTS[0], PLANT_ROWS[0], PLANT_ROWS[-1]))
+
+    for number, pivot in enumerate(CARRY_PIVOTS[1:]):
+        kept, coupling, dropped = split_system(spd(rng, KEPT + 2), 2)
+        dropped[0][0] = pivot
+        require(dropped[1][0] != 0, "corner D[1][0]")
+        gradient = [uniform(rng) for _ in range(KEPT)]
+        dropped_gradient = [uniform(rng) for _ in range(2)]
+        (info,) = case.add(build_load_packet(0xA002 + number, kept, gradient, dropped, dropped_gradient, coupling))
+        require(info["passes"] == 2 and info["nonfinite"] == 0, "corner job %d" % (number + 1))
+        case.notes.append("job %d: m = 2, pivot 0x%08x" % (number + 1, pivot))
+    return case
+
+
 CASES = {
     "keyframe": keyframe,
     "small": small,
@@ -539,6 +629,7 @@ CASES = {
     "errors": errors,
     "padding": padding,
     "exact": exact,
+    "corners": corners,
 }
 
 

@@ -690,6 +690,7 @@
     reg_expect(ADDR_JOB_STATUS, status[31:0], "JOB_STATUS after a job");
     reg_expect(ADDR_JOB_STEPS, status[63:32], "JOB_STEPS after a job");
     reg_expect(ADDR_PERF_PASSES, $countones(status[62:48]), "PERF_PASSES after a job");
+    check_update_registers(status);
     reg_read(ADDR_STATUS, value);
     if (jobs_finished >= 0 && value[31:16] != jobs_finished[15:0])
       fail($sformatf("STATUS.JOB_COUNT is %0d after %0d jobs", value[31:16], jobs_finished));
@@ -799,7 +800,7 @@
              test_name, seed, core_period_ns, apb_offset_ns, LANES);
 
     case (test_name)
-      "keyframe", "fullrange", "padding", "exact", "power_virus": watchdog_ns = 120000.0;
+      "keyframe", "fullrange", "padding", "exact", "power_virus", "corners": watchdog_ns = 120000.0;
       "landmarks", "errors", "pivots", "backpressure": watchdog_ns = 250000.0;
       default: watchdog_ns = 200000.0;
     endcase
@@ -821,6 +822,7 @@
       "apb": test_apb();
       "resets": test_resets();
       "power_virus": test_power_virus();
+      "corners": test_corners();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

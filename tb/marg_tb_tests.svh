@@ -152,6 +152,8 @@
     if (passes != $countones(last_status[62:48]) || passes != 15)
       fail($sformatf("PERF_PASSES %0d, expected 15", passes));
     check_job_timing(0);
+    if (LANES == 4)
+      check_keyframe_factor();
     $display("FIGURE pass_cycles %0d", pass_cycles);
     check_pass_cycles(pass_cycles);
     check_config();
@@ -173,6 +175,7 @@
     run_packets(1'b0, 1'b0, 0);
     check_early_beats();
     check_job_registers(last_status, 2 * packets);
+    check_done_pair(6, 2 * packets);
   endtask
 
   // Small jobs back to back with random gaps and random ready
@@ -356,6 +359,7 @@
       reg_write(read_only[index], 32'hFFFF_FFFF);
       reg_expect(read_only[index], previous, "read-only register after a write");
     end
+    check_bist_ctrl_zero();
 
     step("IRQ_ENABLE");
     reg_write(ADDR_IRQ_ENABLE, 32'h3);
@@ -941,4 +945,119 @@
     reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS"});
     reg_expect(ADDR_BIST_STATUS, 32'h0, {what, ": BIST_STATUS"});
     check_no_stray_beats(100);
+  endtask
+
+  // FACTOR cycles of the keyframe job
+  localparam int KEYFRAME_FACTOR_CYCLES = 11844;
+
+  task automatic check_keyframe_factor();
+    reg_expect(ADDR_PERF_FACTOR, KEYFRAME_FACTOR_CYCLES, "PERF_FACTOR after the keyframe job");
+  endtask
+
+  // Numeric corners, then m = 2 jobs one at a time. Each header goes in on
+  // its own residue of core_cycle modulo 4, so that step 0 of some job
+  // starts on every phase of the FACTOR frame.
+  task automatic test_corners();
+    load_case("corners");
+    power_on_reset();
+    prior_packets_closed = 0;
+    fork
+      begin : corner_builder
+        bit aborted;
+        for (int packet = 0; packet < packets; packet++) begin
+          while (prior_packets_closed < packet)
+            @(negedge core_clk);
+          repeat (16) @(negedge core_clk);
+          while (core_cycle % 4 != longint'(packet % 4))
+            @(negedge core_clk);
+          send_packet(packet, aborted);
+          if (aborted)
+            fail($sformatf("packet %0d cut short", packet));
+        end
+      end
+      begin : corner_solver
+        logic [127:0] status;
+        for (int packet = 0; packet < packets; packet++) begin
+          step($sformatf("prior packet %0d", packet));
+          check_packet(packet, status);
+          $display("packet %0d: header at edge %0d, %0d beats match, status 0x%032h",
+                   packet, header_edge[packet], out_length[packet], status);
+          check_job_registers(status, packet + 1);
+        end
+      end
+    join
+  endtask
+
+  // Control paths seen only in the job registers and the interrupt
+
+  // Passes run back to back and never stall, so the update counters of a
+  // job follow from its pass count alone.
+  localparam int PASS_CYCLES = (LANES == 2) ? 2408 : 1209;
+  localparam int PASS_PERIOD = (LANES == 2) ? 2448 : 1248;
+
+  task automatic check_update_registers(input logic [127:0] status);
+    int          passes;
+    logic [31:0] update;
+    logic [31:0] longest;
+    passes = $countones(status[62:48]);
+    update = (passes == 0) ? 0 : (passes - 1) * PASS_PERIOD + PASS_CYCLES;
+    longest = (passes == 0) ? 0 : PASS_CYCLES;
+    reg_expect(ADDR_PERF_UPDATE, update, $sformatf("PERF_UPDATE, passes %0d", passes));
+    reg_expect(ADDR_PERF_PASS, longest, $sformatf("PERF_PASS, passes %0d", passes));
+  endtask
+
+  // Only bit 0 of a BIST_CTRL write crosses, and a 0 there requests nothing
+  task automatic check_bist_ctrl_zero();
+    step("BIST_CTRL written with 0");
+    reg_write(ADDR_BIST_CTRL, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after writing 0 to BIST_CTRL");
+    reg_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after writing 0 to BIST_CTRL");
+  endtask
+
+  // Two status-only jobs a few cycles apart. The second DONE event arrives
+  // while the first is still crossing, and it must be sent once that
+  // handshake ends. We clear DONE as soon as irq_done shows the first
+  // event, because the second one lands only about four apb_clk cycles
+  // after that write and a later clear would wipe both.
+  task automatic check_done_pair(input int packet, input int jobs_before);
+    logic [127:0] status;
+    logic [31:0]  unused;
+    bit           error;
+    int           waited;
+
+    step("two quick DONE events");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    expect_irq(1'b0, "DONE cleared before two quick jobs");
+    fork
+      begin
+        bit aborted;
+        @(negedge core_clk);
+        send_packet(packet, aborted);
+        send_packet(packet, aborted);
+      end
+      begin
+        check_packet(packet, status);
+        check_packet(packet, status);
+      end
+      begin
+        waited = 0;
+        while (!irq_done) begin
+          @(negedge apb_clk);
+          waited++;
+          if (waited > 200)
+            fail("irq_done did not rise for the first of two quick jobs");
+        end
+        apb_access(ADDR_IRQ_STATUS, 1'b1, 32'h1, unused, error, 1'b1);
+        if (error)
+          fail("clearing DONE ended with PSLVERR");
+      end
+    join
+    wait_apb_cycles(40);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the first of two quick DONE events was cleared");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    wait_apb_cycles(40);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both DONE events were cleared");
+    expect_irq(1'b0, "DONE cleared after two quick jobs");
+    check_job_registers(status, jobs_before + 2);
   endtask

@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.111
-BENCH_TESTS ?= keyframe landmarks backpressure errors pivots fullrange padding apb resets power_virus exact
+BENCH_TESTS ?= keyframe landmarks backpressure errors pivots fullrange padding apb resets power_virus exact corners
 BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/fakeregfile_64x64.v
 BENCH_SOURCES := tb/marg_tb_body.svh tb/marg_tb_tests.svh
 

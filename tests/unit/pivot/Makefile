@@ -2,6 +2,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/pivot
 PYTHON ?= python3
+PIVOT_RTL ?= $(ROOT)/rtl/marg_pivot.sv
 
 SOURCES := \
   $(ROOT)/rtl/marg_pkg.sv \
@@ -9,12 +10,12 @@ SOURCES := \
   $(ROOT)/rtl/marg_sram_sp.sv \
   $(wildcard $(ROOT)/rtl/marg_fma*.sv) \
   $(ROOT)/rtl/marg_recip_seed.sv \
-  $(ROOT)/rtl/marg_pivot.sv \
+  $(PIVOT_RTL) \
   $(ROOT)/tb/models/fakeram_256x128.v \
   $(ROOT)/tests/unit/cells/ICGx1_ASAP7_75t_R.sv \
   tb_marg_pivot.sv
 
-.PHONY: all run selftest lint gates clean
+.PHONY: all run selftest lint gates mutants clean
 
 all: run selftest
 
@@ -58,7 +59,7 @@ $(BUILD)/gates/marg_pivot_net.v: $(ROOT)/rtl/marg_pkg.sv $(ROOT)/rtl/marg_icg.sv
 	mkdir -p $(BUILD)/gates
 	yosys -q -l $(BUILD)/gates/yosys.log -p "read_slang $(ROOT)/rtl/marg_pkg.sv synth_stubs.sv $(ROOT)/rtl/marg_icg.sv $(ROOT)/rtl/marg_pivot.sv --top marg_pivot; synth -top marg_pivot -flatten; chformal -remove; opt_clean; rename marg_pivot marg_pivot_net; write_verilog -noattr $@"
 
-GATE_SOURCES := $(filter-out $(ROOT)/rtl/marg_pivot.sv,$(SOURCES)) $(BUILD)/gates/marg_pivot_net.v netlist_wrapper.sv
+GATE_SOURCES := $(filter-out $(PIVOT_RTL),$(SOURCES)) $(BUILD)/gates/marg_pivot_net.v netlist_wrapper.sv
 
 $(BUILD)/gates/obj/Vtb_marg_pivot: $(GATE_SOURCES)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
@@ -66,6 +67,10 @@ $(BUILD)/gates/obj/Vtb_marg_pivot: $(GATE_SOURCES)
 
 gates: $(BUILD)/gates/obj/Vtb_marg_pivot $(BUILD)/jobs.txt
 	$(BUILD)/gates/obj/Vtb_marg_pivot +jobs=$(BUILD)/jobs.txt
+
+# Every mutant in mutants.py must make the test fail.
+mutants:
+	$(PYTHON) mutants.py
 
 clean:
 	rm -rf $(BUILD)/gates $(BUILD)/obj $(BUILD)/jobs.txt $(BUILD)/jobs_bad.txt $(BUILD)/selftest.log

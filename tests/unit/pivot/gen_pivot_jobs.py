@@ -181,6 +181,14 @@ def main():
         # full size
         emit_job(out, 15, *random_job(rng, 15), 2)
 
+        # A smaller job right after the full-size one, so that the
+        # multipliers of rows 10 to 14 are still held. Its unused gradient
+        # slots hold plain numbers, which FACTOR must write back unchanged.
+        dropped, gradient, coupling = random_job(rng, 10)
+        for i in range(10, 16):
+            gradient[i] = bits(rng.uniform(-4.0, 4.0))
+        emit_job(out, 10, dropped, gradient, coupling, 0)
+
 
 if __name__ == "__main__":
     main()

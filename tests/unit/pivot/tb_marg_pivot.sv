@@ -234,6 +234,58 @@ module tb_marg_pivot;
     end
   end
 
+  // The y words past m are never read, so an update of them shows only in
+  // the write-back. Each DGRAD row is learned from the write that follows
+  // its load beat. A lane at m or above that was loaded with a normal
+  // number must be written back unchanged in FACTOR. Other values may be
+  // flushed or quieted by the FMA on the way through.
+  logic [127:0] dgrad_loaded [4];
+  int           dgrad_bank [4] = '{-1, -1, -1, -1};
+  int           dgrad_row [4];
+  int           dgrad_pending = -1;
+  int           dgrad_writes = 0;
+  bit           factoring = 1'b0;
+
+  function automatic bit normal(input logic [31:0] value);
+    return value[30:23] != 8'h00 && value[30:23] != 8'hFF;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dgrad_pending >= 0) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (db_we[bank]) begin
+            dgrad_bank[dgrad_pending] = bank;
+            dgrad_row[dgrad_pending] = int'(db_addr[bank]);
+          end
+        end
+      end
+      dgrad_pending = -1;
+      if (ld_valid && ld_region == REGION_DGRAD) begin
+        dgrad_pending = int'(ld_index[1:0]);
+        dgrad_loaded[ld_index[1:0]] = ld_data;
+      end
+
+      if (factoring) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            if (db_we[bank] && bank == dgrad_bank[beat] && int'(db_addr[bank]) == dgrad_row[beat]) begin
+              dgrad_writes++;
+              for (int lane = 0; lane < 4; lane++) begin
+                if (4 * beat + lane >= m && normal(dgrad_loaded[beat][32*lane +: 32])
+                    && db_wdata[bank][32*lane +: 32] !== dgrad_loaded[beat][32*lane +: 32]) begin
+                  $display("ERROR: job %0d m %0d: y[%0d] written back as %h, loaded as %h", jobs, m, 4 * beat + lane,
+                           db_wdata[bank][32*lane +: 32], dgrad_loaded[beat][32*lane +: 32]);
+                  errors++;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Job file
   int           handle;
   int           fields;
@@ -388,6 +440,7 @@ module tb_marg_pivot;
       db_accesses[1] = 0;
       factor_start <= 1'b1;
       job_m <= 4'(m);
+      factoring = 1'b1;
       tick();
       factor_start <= 1'b0;
       factor_cycles = 1;
@@ -398,6 +451,7 @@ module tb_marg_pivot;
           $fatal(1, "FACTOR did not finish");
         end
       end
+      factoring = 1'b0;
       if (step_valid !== 15'(steps) || pivot_error !== 1'(error_flag) || pivot_index !== 4'(error_index)) begin
         $display("ERROR: job %0d steps %h error %b index %0d, expected %h %0d %0d", jobs, step_valid, pivot_error, pivot_index, steps, error_flag, error_index);
         errors++;
@@ -452,6 +506,10 @@ module tb_marg_pivot;
 
     if (jobs == 0) begin
       $fatal(1, "no job in %s", path);
+    end
+    if (dgrad_writes == 0) begin
+      $display("ERROR: no DGRAD write-back seen in FACTOR");
+      errors++;
     end
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors over %0d jobs", errors, jobs);

@@ -44,6 +44,10 @@ MUTANTS = [
      [(".test_enable(scan_en),", ".test_enable(~scan_en),")]),
     ("BIST clock gate enable stuck open", "rtl/marg_bist.sv",
      [(".enable(start | busy),", ".enable(1'b1 | busy),")]),
+    ("drain count resets to 1", "rtl/marg_bist.sv",
+     [("      issuing <= 1'b0;\n      drain <= 2'd0;", "      issuing <= 1'b0;\n      drain <= 2'd1;")]),
+    ("longest pass taken from every cycle", "rtl/marg_job_ctrl.sv",
+     [("if (pass_length_valid & (pass_length > job_pass_max)) begin", "if (1'b1) begin")]),
 ]
 
 

@@ -1090,6 +1090,13 @@ module tb_marg_sequencer;
     expect_bist_clock(100, 0, "idle after scan_en falls");
   endtask
 
+  // The drain count is read only in a run and every start clears it, so
+  // its reset value never reaches a port and is read directly.
+  task automatic check_bist_reset(input string name);
+    check(dut.u_bist.issuing === 1'b0 && dut.u_bist.drain === 2'd0,
+          $sformatf("BIST sequence after %s: issuing %b, drain %0d, expected 0 and 0", name, dut.u_bist.issuing, dut.u_bist.drain));
+  endtask
+
   //--------------------------------------------------------------------
   // core reset in each cycle of a core-register handshake
   task automatic test_reset_in_handshake(input bit write);
@@ -1248,6 +1255,7 @@ module tb_marg_sequencer;
     expect_write(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
     apb_wait(50);
     core_reset_pulse();
+    check_bist_reset("a core reset in a run");
     apb_wait(400);
     check(bist_en === 1'b0, "BIST still running after a core reset");
     expect_read(REG_BIST_STATUS, 32'd0, "BIST_STATUS after a core reset in a run");
@@ -1326,6 +1334,7 @@ module tb_marg_sequencer;
     check(^{apb_prdata, apb_pready, apb_pslverr, irq_done, core_rst, in_hold, job_accept, factor_start, job_m,
             stream_start, update_start, unload_start, st_valid, st_data, bist_en, bist_ce, bist_we, bist_cmp,
             bist_rf_re, bist_rf_we, bist_rf_cmp} !== 1'bx, "a control output is unknown after reset");
+    check_bist_reset("both resets");
     test_register_map();
     test_jobs();
     test_irq_race();

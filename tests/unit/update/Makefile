@@ -10,11 +10,13 @@ FMA_MODEL ?= $(ROOT)/tests/fma/fma_model.py
 FMA_SOURCES ?= $(filter-out $(RTL)/marg_fma.sv,$(wildcard $(RTL)/marg_fma_*.sv)) $(RTL)/marg_fma.sv
 HAZARD_RTL ?= $(RTL)/marg_hazard.sv
 TRI_ADDR_RTL ?= $(RTL)/marg_tri_addr.sv
+UPDATE_RTL ?= $(RTL)/marg_update.sv
+BANK_IF_RTL ?= $(RTL)/marg_bank_if.sv
 
 WRAPPERS := $(RTL)/marg_icg.sv $(CELLS)/ICGx1_ASAP7_75t_R.sv $(RTL)/marg_sram_sp.sv $(RTL)/marg_sram_rf.sv \
   $(MODELS)/fakeram_256x128.v $(MODELS)/fakeregfile_64x64.v
-UNIT := $(RTL)/marg_tri_addr.sv $(RTL)/marg_update_fifo.sv $(RTL)/marg_lane.sv $(RTL)/marg_update.sv \
-  $(RTL)/marg_hazard.sv $(RTL)/marg_bank_if.sv
+UNIT := $(RTL)/marg_tri_addr.sv $(RTL)/marg_update_fifo.sv $(RTL)/marg_lane.sv $(UPDATE_RTL) \
+  $(RTL)/marg_hazard.sv $(BANK_IF_RTL)
 SOURCES := $(RTL)/marg_pkg.sv $(WRAPPERS) $(FMA_SOURCES) $(UNIT)
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-MULTIDRIVEN -Wno-lint -Wno-style -Wno-INITIALDLY --x-assign unique --x-initial unique
 

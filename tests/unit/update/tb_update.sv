@@ -325,6 +325,31 @@ module tb_update;
     end
   end
 
+  // Lane clock edges. A lane gate left open changes no result, so the
+  // edges are counted to see it.
+  int lane_edges [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_clock
+    initial lane_edges[lane] = 0;
+
+    always @(posedge u_update.g_lane[lane].u_lane.gclk) begin
+      lane_edges[lane] = lane_edges[lane] + 1;
+    end
+  end
+
+  // A place counter that wraps to the wrong place after word 1199 is
+  // hidden at the ports by the restart at word 0, so the counters are
+  // read directly.
+  localparam logic [12:0] FIRST_PLACE = {5'b00001, 8'd0};
+
+  task automatic check_place(input logic [12:0] place, input string name);
+    if (place !== FIRST_PLACE) begin
+      $display("FAIL cycle %0d: %s place is bank %b row %0d after the last word, expected bank 00001 row 0",
+               cycle, name, place[12:8], place[7:0]);
+      errors++;
+    end
+  endtask
+
   // A hang anywhere is a failure.
   initial begin
     repeat (200000) @(posedge clk);
@@ -377,6 +402,8 @@ module tb_update;
 
   task automatic run_job(input int job, input int passes);
     longint limit;
+    int idle_edges [LANES];
+    int pass_edges [LANES];
     read_job(job, passes);
     job_passes = passes;
     passes_started = 0;
@@ -387,7 +414,17 @@ module tb_update;
     vec_sent = 0;
     scal_sent = 0;
 
+    // lane clocks stay shut while the array is idle
+    idle_edges = lane_edges;
     load_job();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_edges[lane] != idle_edges[lane]) begin
+        $display("FAIL job %0d: lane %0d clock made %0d edges during the load", job, lane, lane_edges[lane] - idle_edges[lane]);
+        errors++;
+      end
+    end
+    check_place(u_bank_if.load_next, "load");
+    pass_edges = lane_edges;
 
     // The producer may run ahead of start; the first pass waits for it.
     producing = 1'b1;
@@ -416,6 +453,12 @@ module tb_update;
       $display("FAIL job %0d: pass_cycles %0d over %0d", job, pass_cycles_max, PASS_LIMIT);
       errors++;
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_edges[lane] == pass_edges[lane]) begin
+        $display("FAIL job %0d: lane %0d clock made no edge in the update", job, lane);
+        errors++;
+      end
+    end
     $display("job %0d lanes %0d passes %0d pass_cycles %0d", job, LANES, passes, pass_cycles_max);
 
     unload_start <= 1'b1;
@@ -430,6 +473,9 @@ module tb_update;
       $display("FAIL job %0d: %0d output beats, %0d expected", job, beats_seen, OUT_BEATS);
       errors++;
     end
+    check_place(u_bank_if.read_next, "update read");
+    check_place(u_bank_if.write_next, "update write");
+    check_place(u_bank_if.unload_place, "unload");
   endtask
 
   // Core reset in the middle of a pass, after which the next job must run

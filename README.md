@@ -82,8 +82,8 @@ The test command is `.ci/run`. It installs what the checks use and runs
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
-| `bench-random` | the eleven bench runs from random register contents, three seeds |
-| `yosys-bench` | the eleven bench runs on the design as Yosys reads it |
+| `bench-random` | the twelve bench runs from random register contents, three seeds |
+| `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
 | `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
 
 Other targets: `make bench` (the bench outside sign-off), `make bench-lanes2`,
