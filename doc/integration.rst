@@ -244,14 +244,16 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 14, which passed
-the whole sign-off (sign-off 09).
+Every view of today's build comes from the layout of flow 15, which
+``make signoff`` rebuilt from a clean checkout and which passed the whole
+sign-off (sign-offs 10 and 11). It is the same layout as flow 14.
 
 Known limitations
 -----------------
 
-* Sign-off ran the kit's DRC deck on 87 of the die's 432 windows. The
-  router's own check covers the whole die and found no violation.
+* Sign-off ran the kit's DRC deck on three overlapping samples of 87 of
+  the die's 432 windows. The router's own check covers the whole die and
+  found no violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

@@ -151,12 +151,22 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router and the kit's deck)
      - 10,724
+   * - :doc:`flow_15_rebuild`
+     - RTL at freeze, register names kept
+     - GDS from a clean checkout by ``make signoff``, the same as flow 14
+     - +9.5 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,724
 
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
 sign-off 04 (flow 11), sign-offs 05 to 07 (flow 12), sign-off 08 (flow 13)
-and sign-off 09 (flow 14, SIGNOFF PASS) are described in the flow records;
-sign-off 09 wrote ``runs/signoff.csv``.
+sign-off 09 (flow 14, SIGNOFF PASS) and sign-offs 10 and 11 (flow 15,
+SIGNOFF PASS) are described in the flow records. Sign-off 09 wrote
+``runs/signoff.csv``, and sign-off 11 wrote it again with the same figures.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.
