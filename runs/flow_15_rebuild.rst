@@ -158,6 +158,14 @@ change::
 All nine own scripts passed again on this layout in commit eea3812's
 checkout (``make own-signoff``).
 
+Sign-off 12 is ``signoff run --release`` on the same layout and checkout,
+which applies the release bars and allows nothing open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS marg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its drc group ran on the default sample of 87 windows, as in sign-off 11.
+
 What was not checked
 --------------------
 

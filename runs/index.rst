@@ -164,8 +164,9 @@ standard cell area at the stage reached, macros excluded.
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
 sign-off 04 (flow 11), sign-offs 05 to 07 (flow 12), sign-off 08 (flow 13)
-sign-off 09 (flow 14, SIGNOFF PASS) and sign-offs 10 and 11 (flow 15,
-SIGNOFF PASS) are described in the flow records. Sign-off 09 wrote
+sign-off 09 (flow 14, SIGNOFF PASS) and sign-offs 10 to 12 (flow 15,
+SIGNOFF PASS, sign-off 12 with the release bars) are described in the flow
+records. Sign-off 09 wrote
 ``runs/signoff.csv``, and sign-off 11 wrote it again with the same figures.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930

@@ -16,7 +16,9 @@ and gave the layout of flow 14 again: the same ECO edits, the same final
 slack and a byte-identical layout picture. Its own sign-off (sign-off 10)
 passed, and so did all nine own scripts. Sign-off 11 judged that layout
 with the testbench of commit eea3812, which catches the survivors of three
-more mutant draws, and recorded `runs/signoff.csv`. No file of the flow has
+more mutant draws, and recorded `runs/signoff.csv`. With the release bars
+(`signoff run --release`, sign-off 12) the same layout passed as well, with
+29 checks, the record check among them. No file of the flow has
 changed since commit 5e674a5. Setup and hold are met at every corner in
 both modes, and skew is 72.8 ps against 80 ps. What sign-off itself left
 unchecked is listed under Status.
@@ -121,8 +123,9 @@ Closed:
   (`make views`).
 - `make signoff` from a clean checkout (flow 15, 3 h 14 min to the end of
   the views on eight cores), which gave the layout of flow 14 again.
-- SIGNOFF PASS on flow 15 (sign-offs 10 and 11) and on flow 14 (sign-off
-  09), with every own script passing.
+- SIGNOFF PASS on flow 15 (sign-offs 10 and 11, and sign-off 12 with the
+  release bars) and on flow 14 (sign-off 09), with every own script
+  passing.
 - The rtl check: the final netlist of flow 15 passes against the RTL.
 - Skew over every core_clk sink (72.8 ps at SS), after the ECO stage's copy
   of two far-loaded tree buffers (flows 12 to 15).
