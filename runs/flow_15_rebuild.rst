@@ -48,8 +48,8 @@ Mutant draws
 
 Sign-off draws its mutants from each expression's text, and ``--seed N``
 gives another draw. We ran draws 2 to 4 on the testbench of commit 5e674a5.
-Seed 3 missed the bar of 26 of 30 over all modules. Of the 17 survivors, 7
-could show at the ports, and the testbench now catches them:
+Seed 3 missed the bar of 26 of 30 over all modules. Of their 18 survivors,
+8 could show at the ports, and the testbench now catches them:
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,8 @@ Sign-off 11
 -----------
 
 Sign-off 11 ran every check on flow 15's layout with commit eea3812's
-testbench and passed. The layout figures are those of sign-off 09 to the
-last digit, and ``--record`` wrote ``runs/signoff.csv`` again without a
-change::
+testbench and passed. Its layout figures equal sign-off 09's, and
+``--record`` wrote ``runs/signoff.csv`` again without a change::
 
     PASS  slack        33 of 33 items passed, 279 s
     PASS  bench        16 of 16 items passed, 464 s
@@ -173,6 +172,6 @@ Sign-off's drc group ran the kit's deck on 87 of the die's 432 windows in
 sign-offs 10 and 11. We also ran the drc group alone with ``--seed 2`` and
 ``--seed 3``, which draw two more samples of 87 windows that overlap the
 first. Both passed with no marker beyond the stock ones, and the windows
-outside the three samples were not checked by the deck. The rtl check's pass rests partly on
-simulation, as before. Unit tests are run in CI but their ``mutants``
-targets are not, and sign-off counts neither.
+outside the three samples were not checked by the deck. The rtl check's
+pass rests partly on simulation, as before. Unit tests are run in CI but
+their ``mutants`` targets are not, and sign-off counts neither.
