@@ -6,7 +6,7 @@ build folder, at the flow's eight threads and pinned to eight cores. Flow 14
 had taken its route from commit 0264131 and its ECO from commit 9b65cc4, so
 this run shows that the committed files alone give the signed-off layout.
 Sign-off 10 is the sign-off inside that run. The testbench then gained
-checks for the survivors of three more mutant draws (commit eea3812), and
+checks for the survivors of three more mutant draws (commit 4e492d7), and
 sign-off 11 judged the same layout with it and recorded ``runs/signoff.csv``.
 
 The rebuild
@@ -106,13 +106,13 @@ also seen to fail on their mutants applied by hand to a copy of the RTL.
      - 19
 
 The "after" figures are from ``signoff run --only mutants`` on commit
-eea3812's testbench. The twelve runs took 8.1 s together in ``make bench``,
+4e492d7's testbench. The twelve runs took 8.1 s together in ``make bench``,
 and coverage stayed at 99.6% of lines and 99.0% of branches.
 
 Sign-off 11
 -----------
 
-Sign-off 11 ran every check on flow 15's layout with commit eea3812's
+Sign-off 11 ran every check on flow 15's layout with commit 4e492d7's
 testbench and passed. Its layout figures equal sign-off 09's, and
 ``--record`` wrote ``runs/signoff.csv`` again without a change::
 
@@ -154,7 +154,7 @@ testbench and passed. Its layout figures equal sign-off 09's, and
      - 22 of 22 in sign-off 10, 24 of 24 with the corners run in
        sign-off 11
 
-All nine own scripts passed again on this layout in commit eea3812's
+All nine own scripts passed again on this layout in commit 4e492d7's
 checkout (``make own-signoff``).
 
 Sign-off 12 is ``signoff run --release`` on the same layout and checkout,

@@ -15,7 +15,7 @@ at the freeze outline, with the ECO stage's repairs on the extracted view,
 and gave the layout of flow 14 again: the same ECO edits, the same final
 slack and a byte-identical layout picture. Its own sign-off (sign-off 10)
 passed, and so did all nine own scripts. Sign-off 11 judged that layout
-with the testbench of commit eea3812, which catches the survivors of three
+with the testbench of commit 4e492d7, which catches the survivors of three
 more mutant draws, and recorded `runs/signoff.csv`. With the release bars
 (`signoff run --release`, sign-off 12) the same layout passed as well, with
 29 checks, the record check among them. No file of the flow has
