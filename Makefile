@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test bench-signoff signoff views help
+.PHONY: all ci model-test unit-test unit-mutants bench-signoff signoff views help
 
 all: ci
 
@@ -18,6 +18,14 @@ unit-test:
 	  if [ -f $$unit/Makefile ] && [ "$$unit" != "tests/unit/cells/" ]; then $(MAKE) -C $$unit || exit 1; fi; \
 	done
 
+# the unit tests' own mutants: each must make its unit test fail (about
+# three minutes); they stand for the survivors of sign-off's mutant draws
+# that cannot show at the block's ports
+unit-mutants:
+	for unit in sequencer update pivot job_ctrl; do \
+	  $(MAKE) -C tests/unit/$$unit mutants || exit 1; \
+	done
+
 # sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:
 	$(SIGNOFF) run signoff/marg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -27,7 +35,7 @@ bench-signoff:
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test bench-signoff bench-random yosys-bench ci-place
+ci: model-test unit-test unit-mutants bench-signoff bench-random yosys-bench ci-place
 
 # hand-off views of the routed block
 views: final

@@ -760,7 +760,8 @@ alike (all 2,048 values of the 11-bit amount were checked).
 
 The ``mutants`` targets of ``tests/unit/sequencer``, ``tests/unit/update``,
 ``tests/unit/pivot`` and ``tests/unit/job_ctrl`` apply these mutants to
-copies of the RTL and show that the unit tests fail on each.
+copies of the RTL and show that the unit tests fail on each. CI runs them
+(``make unit-mutants``), and each script fails when a mutant survives.
 
 The two-lane build is checked with the keyframe job by ``make
 bench-lanes2`` (``tests/lanes2``), outside sign-off. Scan shift, unknown

@@ -88,6 +88,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 |---|---|
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
+| `unit-mutants` | the `mutants` targets of `tests/unit/sequencer`, `update`, `pivot` and `job_ctrl`: each listed RTL edit must make its unit test fail |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
 | `bench-random` | the twelve bench runs from random register contents, three seeds |
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
@@ -163,9 +164,9 @@ Open:
   up to 4 of 30 in the others. None of them shows at the ports in legal
   operation, so the top-level testbench cannot catch them. The unit tests'
   `mutants` targets (`tests/unit/sequencer`, `update`, `pivot` and
-  `job_ctrl`) show a unit test failing on each, except the equivalent one,
-  but sign-off counts only the top-level testbench, and those targets are
-  not part of CI.
+  `job_ctrl`, run in CI by `make unit-mutants`) show a unit test failing on
+  each, except the equivalent one, but sign-off counts only the top-level
+  testbench.
 - The clock cells are placed by the tree builder and not from the drop map
   as the plan intended. Their drop is met on the routed layout.
 - The macros' 50 ps input hold is met by delay cells at their inputs rather
