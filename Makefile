@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test unit-mutants bench-signoff signoff views help
+.PHONY: all ci model-test unit-test unit-mutants bench-signoff signoff views drc-windows help
 
 all: ci
 
@@ -49,3 +49,19 @@ signoff: final
 	$(MAKE) own-signoff || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# sign-off's drc group on more samples of the die's windows (--seed N), and
+# the tiles of the die that the samples, with the full run's, cover together
+# (scripts/drc_windows.py). A seed's run is kept while the GDS that it read
+# is unchanged; each new one takes about 8 minutes on eight cores.
+DRC_SEEDS ?= $(shell seq 2 40)
+DRC_GDS = build/flow/results/asap7/marg/base/6_final.gds
+PYTHON_EXE ?= python3
+drc-windows:
+	digest=$$(sha256sum $(DRC_GDS) | cut -d' ' -f1) || exit 1; \
+	for seed in $(DRC_SEEDS); do \
+	  out=build/signoff/drc-seed$$seed; \
+	  grep -q "$$digest" $$out/report.json 2>/dev/null || \
+	    $(SIGNOFF) run signoff/marg.toml --only drc --seed $$seed --out $$out -j 8 || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py --list --gds $(DRC_GDS) build/signoff/marg $(addprefix build/signoff/drc-seed,$(DRC_SEEDS))
