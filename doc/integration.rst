@@ -251,9 +251,12 @@ sign-off (sign-offs 10 and 11). It is the same layout as flow 14.
 Known limitations
 -----------------
 
-* Sign-off ran the kit's DRC deck on three overlapping samples of 87 of
-  the die's 432 windows. The router's own check covers the whole die and
-  found no violation.
+* Sign-off ran the kit's DRC deck on 36 overlapping samples of 87 of the
+  die's 432 windows (sign-offs 11 and 13), which together cover 314
+  windows and found nothing beyond the stock markers. Of the 118 others,
+  97 lie over the macros and the keep-out and 19 along the south and west
+  edges. The router's own check covers the whole die and found no
+  violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

@@ -204,6 +204,31 @@ block of 3 x 3 pixels coloured by its worst pin, on one scale from 0
 ten worst points per rail at least 5 um apart (x, y, instance, % at both
 powers). The hot spots are boxed in black on the maps.
 
+DRC windows
+-----------
+
+On this die, ``signoff``'s ``drc`` group runs the kit's deck on 87 of the
+die's 432 windows, and ``--seed N`` draws another sample. The draw favours
+the dense part of the die: samples overlap far more than uniform draws
+would, and the tiles over the macros and along the south and west edges
+are seldom drawn. ``make drc-windows`` runs the ``drc`` group alone for each seed in
+``DRC_SEEDS`` (into ``build/signoff/drc-seedN``, kept while the GDS is
+unchanged), then ``scripts/drc_windows.py`` on those folders and the full
+run's. It does not judge any rule: it only counts where the deck has run.
+
+The script reads each run's ``report.json`` and window GDS files. A run
+counts only if its ``drc`` group passed, its GDS digest is the same as the
+other runs' and the one given by ``--gds``, and its window files number
+what its report notes. The windows are tiles of about 10 um, 24 by 18
+on this die, and their number must equal the report's count. A window's GDS holds every
+shape that touches its tile, so its tile is the one that holds the most
+of its shapes lying at least 1 um inside one tile; that tile must hold
+ten times as many as any other, and the windows of one run must fall on
+distinct tiles. It prints the union and, with ``--list``, a map of how
+many samples held each tile. It fails when a tile was in no sample, so it
+fails until the samples cover the die; it also failed when given a
+database in place of the GDS (another digest).
+
 Bad inputs
 ----------
 
@@ -251,13 +276,9 @@ netlists are made from ``build/flow/placed.odb`` by the scripts in
 Status
 ------
 
-No routed database exists yet, so ``make own-signoff`` has not been run.
-The checks that can run before routing were run on the RTL, on its
-synthesized netlist, and on the database of its first placement after
-placement repair, before detailed placement. Skew, clock slew and the IR
-scripts have only run on an earlier placed stand-in netlist, with
-placement-estimated parasitics or the flow's early IR solve, as tests of
-the scripts and not as results.
+All nine checks of ``make own-signoff`` passed on flow 15's routed
+database, in the ``make signoff`` run of that flow, and again in commit
+4e492d7's checkout:
 
 .. list-table::
    :header-rows: 1
@@ -268,30 +289,37 @@ the scripts and not as results.
      - Figure
      - Verdict
    * - ``scan_flush.py``
-     - placement database, with its stitching order
-     - 17 chains, 10,457 flops
+     - final database, with its stitching order
+     - 17 chains, 10,442 flops, 777 shift cycles
      - every chain shifts
    * - ``xcheck.py``
-     - RTL
-     - 0 of 1,799 samples unknown
-     - pass
-   * - ``xcheck.py``
-     - synthesized netlist (no scan)
-     - 0 of 1,799 samples unknown
-     - pass
-   * - ``xcheck.py``
-     - placement database (scan stitched)
-     - 0 of 1,799 samples unknown
+     - RTL, and the final netlist
+     - 0 of 1,799 samples unknown in each
      - pass
    * - ``utilization.py``
-     - placement database
-     - 51.42%
+     - final database
+     - 53.06%
      - reported
    * - ``slvt_share.py``
-     - placement database
-     - 4.21% of 73,133 cells
+     - final database
+     - 4.32% of 76,801 cells
      - pass
-   * - ``clock_skew.py``, ``clock_slew.py``, ``ir_clock_cells.py``, ``ir_maps.py``
-     - no routed database or sign-off IR solve yet
-     - none
-     - not run
+   * - ``clock_skew.py``
+     - final database and SPEF
+     - func 72.8 ps SS, 52.6 ps FF; shift 68.5 ps SS, 52.4 ps FF
+     - pass
+   * - ``clock_slew.py``
+     - ``func`` and ``shift`` SDCs
+     - no clock-path limit set
+     - nothing to check
+   * - ``ir_clock_cells.py``
+     - sign-off's voltage files
+     - VDD 0.667%, VSS 0.848% at 1.0 times power
+     - pass
+   * - ``ir_maps.py``
+     - sign-off's voltage files
+     - VDD 0.667%, VSS 0.848% at 1.0 times power
+     - pass
+
+``drc_windows.py`` is not part of ``make own-signoff``; its result on flow
+15 is in the record of sign-off 13 among the runs.

@@ -161,6 +161,17 @@ standard cell area at the stage reached, macros excluded.
      - 0 (router and the kit's deck)
      - 10,724
 
+   * - :doc:`flow_16_eco_retry`
+     - RTL at freeze, register names kept
+     - ECO stage restarted on flow 15's routed database, stopped in its
+       full route; not kept
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 248 left by the incremental route
+     - not judged
+
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
 sign-off 04 (flow 11), sign-offs 05 to 07 (flow 12), sign-off 08 (flow 13)
@@ -168,6 +179,8 @@ sign-off 09 (flow 14, SIGNOFF PASS) and sign-offs 10 to 12 (flow 15,
 SIGNOFF PASS, sign-off 12 with the release bars) are described in the flow
 records. Sign-off 09 wrote
 ``runs/signoff.csv``, and sign-off 11 wrote it again with the same figures.
+:doc:`signoff_13_drc_samples` is the drc group alone on 35 more window
+samples of flow 15.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.

@@ -27,6 +27,7 @@ import collections
 import hashlib
 import json
 import math
+import multiprocessing
 import pathlib
 import re
 import sys
@@ -51,7 +52,8 @@ def tile_votes(path, columns, rows, die):
     layout = kdb.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    width, height = die.width() / columns, die.height() / rows
+    left, bottom, right, upper = die
+    width, height = (right - left) / columns, (upper - bottom) / rows
     votes = collections.Counter()
     inset = 1.0
     for index in layout.layer_indexes():
@@ -61,13 +63,13 @@ def tile_votes(path, columns, rows, die):
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            column = int((box.left - die.left) // width)
-            row = int((box.bottom - die.bottom) // height)
+            column = int((box.left - left) // width)
+            row = int((box.bottom - bottom) // height)
             if (0 <= column < columns and 0 <= row < rows
-                    and box.left - die.left >= column * width + inset
-                    and box.right - die.left <= (column + 1) * width - inset
-                    and box.bottom - die.bottom >= row * height + inset
-                    and box.top - die.bottom <= (row + 1) * height - inset):
+                    and box.left - left >= column * width + inset
+                    and box.right - left <= (column + 1) * width - inset
+                    and box.bottom - bottom >= row * height + inset
+                    and box.top - bottom <= (row + 1) * height - inset):
                 votes[(column, row)] += 1
             shapes.next()
     return votes
@@ -80,6 +82,7 @@ def main():
                         help="print a map of the tiles (north up; the number of samples that held each, "
                              "up to 9; '.' for none) and the tiles in no sample")
     parser.add_argument("--gds", type=pathlib.Path, help="the GDS that every run must have read")
+    parser.add_argument("--jobs", type=int, default=4, help="windows read in parallel (default 4)")
     args = parser.parse_args()
 
     digests = set()
@@ -134,13 +137,14 @@ def main():
                 errors.append(f"{run}: a {columns} x {rows} grid of 10 um windows is not the "
                               f"{windows} windows that the report counts")
                 break
-            grid, total = (columns, rows, die), windows
+            grid, total = (columns, rows, (die.left, die.bottom, die.right, die.top)), windows
         elif windows != total:
             errors.append(f"{run}: {windows} windows, other runs counted {total}")
             continue
         tiles = set()
-        for path in files:
-            votes = tile_votes(path, *grid)
+        with multiprocessing.Pool(args.jobs) as pool:
+            all_votes = pool.starmap(tile_votes, [(path, *grid) for path in files])
+        for path, votes in zip(files, all_votes):
             ranked = votes.most_common(2)
             if not ranked:
                 errors.append(f"{path}: no shapes")

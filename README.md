@@ -21,7 +21,10 @@ more mutant draws, and recorded `runs/signoff.csv`. With the release bars
 29 checks, the record check among them. No file of the flow has
 changed since commit 5e674a5. Setup and hold are met at every corner in
 both modes, and skew is 72.8 ps against 80 ps. What sign-off itself left
-unchecked is listed under Status.
+unchecked is listed under Status. Since then, sign-off 13 ran the drc group
+alone on 35 more window samples of the same layout (314 of the 432 windows
+covered, none with a marker beyond the stock ones), and flow 16 tried a
+quicker route for the ECO stage, which did not converge and was not kept.
 
 ![Routed layout](runs/flow_14_routed.png)
 
@@ -59,7 +62,7 @@ Layout figures come from flow 15 and sign-off 11 on it, described in
 | Hold, `func` and `shift`, extracted | no negative slack | +35.5 ps SS, +20.3 TT, +9.4 FF, the same in both modes | sign-off slack, sign-off 11 | met |
 | Slew and capacitance | Liberty's limits | met, worst 314 ps at SS; capacitance worst 15.45 fF against 23.04 | sign-off electrical, sign-off 11 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 11 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in two more samples | sign-off routing and drc, sign-off 11; `--only drc --seed 2` and `--seed 3` on flow 15 | met |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 36, which together cover 314 of the 432 windows | sign-off routing and drc, sign-off 11; sign-off 13 (`make drc-windows`) on flow 15 | met where the deck ran; 118 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 11 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 11 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.67%, VSS 0.85% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 11 | met |
@@ -100,7 +103,10 @@ stage at a time under `build/flow`; `eco` reads the routed block from
 extracted parasitics, copies clock-tree buffers whose far loads see a long
 wire, buffers bare ports, repairs slew, setup and hold with margins, and
 routes the changed nets again, or the whole block from the guides if that
-fails, about 75 minutes), `make own-signoff` (the project's own
+fails, about 75 minutes), `make unit-mutants` (also part of `make ci`),
+`make drc-windows` (sign-off's drc group on the window samples of
+`DRC_SEEDS`, 2 to 36 unless given, about 8 minutes each, and the windows
+that they cover together), `make own-signoff` (the project's own
 sign-off scripts, described in *Alshain-MARG own sign-off scripts*), `make views` (GDS, LEF,
 Liberty a corner, netlist, SPEF, SDC into `build/views`) and `make signoff`
 (all of it from a clean checkout, which takes hours and stays out of CI).
@@ -141,21 +147,30 @@ Closed:
   section "Verification").
 - A full sign-off run and every own script on flows 10 to 15 (sign-offs 03
   to 11); sign-off 11 recorded `runs/signoff.csv`.
+- The unit tests' mutant targets run in CI (`make unit-mutants`).
 
 Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of the die's
-  windows (87 of 432) unless told otherwise. On flow 15 it ran on the
-  default sample and on those of `--seed 2` and `--seed 3`, which overlap,
-  and found nothing beyond the stock markers. The windows outside those
-  samples have only the router's own check, which found no violation.
+  windows (87 of 432), drawn mostly from the dense logic. On flow 15 it ran
+  on the default sample and on those of seeds 2 to 36 (sign-off 13,
+  `runs/signoff_13_drc_samples.rst`), and found nothing beyond the stock
+  markers. Together the samples cover 314 of the 432 windows; the 118
+  others (97 over the macros and the keep-out, 19 along the south and
+  west edges, 2 in the logic) have only the router's own check, which
+  found no violation.
 - The ECO's detailed route of the changed nets alone stopped on two
   untouched flip-flops' scan-enable pins (DRT-1231, no access point), so the
   stage fell back to routing every net again (47 to 53 minutes, 32 GB) in
   flows 13 to 15. The two flip-flops stand 8 and 16 um from the nearest
-  cell that the ECO changed, so a new neighbour is not the cause, and the
-  cause has not been found. The stage's trim of early leaf drivers has not
-  run on a layout yet (it runs only when no buffer was copied).
+  cell that the ECO changed, and the cause of DRT-1231 is not known. Flow
+  16 (`runs/flow_16_eco_retry.rst`) removed the named nets' wires and
+  routed again: a third scan-enable pin lost its access, and then 248
+  violations, 228 of them between a rerouted net and an untouched one,
+  stayed for seventeen iterations. So at this density the stage needs its
+  full route, and that change was not kept. The stage's trim of early leaf
+  drivers has not run on a layout yet (it runs only when no buffer was
+  copied).
 - The rtl check's pass rests partly on simulation: 288 of 33,237 compare
   points rest on 20,000 random cycles, and 145 registers behind
   `u_stream_in.crow_last`, whose three low bits synthesis ties to 1
