@@ -72,7 +72,7 @@ module marg_stream_in
   mode_t        mode_next;
   region_t      region;
   logic [10:0]  index;
-  logic [8:0]   crow_last;
+  logic [5:0]   crow_last_upper;
   logic         header_ok;
   logic         final_beat;
   logic         region_end;
@@ -151,7 +151,7 @@ module marg_stream_in
   assign header_ok = (head_data[63:32] == BEAT_TAG) & (head_data[3:0] != 4'd0) & (head_data[15:4] == 12'd0) & (head_data[127:64] == 64'd0);
 
   // beat classification
-  assign final_beat = (region == REGION_CROW) & (index[8:0] == crow_last);
+  assign final_beat = (region == REGION_CROW) & (index[8:0] == {crow_last_upper, 3'b111});
 
   always_comb begin
     case (region)
@@ -233,12 +233,13 @@ module marg_stream_in
     end
   end
 
-  // beat position, and the index of the last coupling beat (24m - 1)
+  // The last coupling beat is 24m - 1, whose three low bits are always 1,
+  // so only its upper six bits (3m - 1) are held.
   always_ff @(posedge clk) begin
     if (take_header) begin
       region <= REGION_TRI;
       index <= 11'd0;
-      crow_last <= {1'b0, head_data[3:0], 4'd0} + {2'b00, head_data[3:0], 3'd0} - 9'd1;
+      crow_last_upper <= {1'b0, head_data[3:0], 1'b0} + {2'b00, head_data[3:0]} - 6'd1;
     end else if (ld_load & region_end) begin
       region <= region_t'(region + 3'd1);
       index <= 11'd0;

@@ -40,10 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chained after global placement"
 
-[[retimed]]
-registers = ["u_stream_in.crow_last"]
-reason = "the last row index of the coupling region is 24 times the dropped count less one, so its three low bits always load 1; without a reset synthesis ties them to that constant and keeps no flip-flop for them"
-
 # The specification's port entries in func mode name no clock or reset of
 # the core; these get the same driver as every other input.
 [[timing.port]]
