@@ -94,7 +94,8 @@ yet, or fails, the table says so.
        with GR on the grid, VDD 0.73% and VSS 0.84%, and on flow 11
        (sign-off 04) the drop maps give VDD 0.89% and VSS 0.87%, and on
        flow 12 after the ECO (sign-off 07) VDD 0.67% and VSS 0.85%, and
-       on flow 14 (sign-off 09) the same, against 2.4%
+       on flow 14 (sign-off 09) the same, and on flow 17 (sign-off 14)
+       VDD 0.62% and VSS 0.75%, against 2.4%
    * - R8
      - The 1.6% limit at clock cells fails at the south root, at buffers at
        the channel tops and at the west port registers' gate.
@@ -105,7 +106,8 @@ yet, or fails, the table says so.
        voltages: on flow 10 (sign-off 03) VDD 0.73% and VSS 0.84%,
        on flow 11 (sign-off 04) VDD 0.89% and VSS 0.87%, on flow 12 after
        the ECO (sign-off 07) and on flow 14 (sign-off 09) VDD 0.67% and
-       VSS 0.85% at the worst clock cell against 1.6%
+       VSS 0.85%, and on flow 17 (sign-off 14) VDD 0.62% and VSS 0.69%,
+       at the worst clock cell against 1.6%
    * - R9
      - Seven 84 um macros in one north row take 185 um, plus the keep-out
        215 um, which fits only a die at the top of the estimate.

@@ -244,19 +244,17 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 15, which
-``make signoff`` rebuilt from a clean checkout and which passed the whole
-sign-off (sign-offs 10 and 11). It is the same layout as flow 14.
+Every view of today's build comes from the layout of flow 17, which
+``make signoff`` built from a clean checkout of commit ba273ef and which
+passed the whole sign-off (sign-offs 14 to 16).
 
 Known limitations
 -----------------
 
-* Sign-off ran the kit's DRC deck on 36 overlapping samples of 87 of the
-  die's 432 windows (sign-offs 11 and 13), which together cover 314
-  windows and found nothing beyond the stock markers. Of the 118 others,
-  97 lie over the macros and the keep-out and 19 along the south and west
-  edges. The router's own check covers the whole die and found no
-  violation.
+* Sign-off ran the kit's DRC deck on 7 samples of 87 of the die's 432
+  windows of flow 17 (sign-off 15 and ``make drc-windows``), which together
+  cover 229 windows and found nothing beyond the stock markers. The router's
+  own check covers the whole die and found no violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

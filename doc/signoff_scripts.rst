@@ -276,9 +276,8 @@ netlists are made from ``build/flow/placed.odb`` by the scripts in
 Status
 ------
 
-All nine checks of ``make own-signoff`` passed on flow 15's routed
-database, in the ``make signoff`` run of that flow, and again in commit
-4e492d7's checkout:
+All nine checks of ``make own-signoff`` passed on flow 17's routed
+database, in the ``make signoff`` run of that flow (commit ba273ef):
 
 .. list-table::
    :header-rows: 1
@@ -298,15 +297,15 @@ database, in the ``make signoff`` run of that flow, and again in commit
      - pass
    * - ``utilization.py``
      - final database
-     - 53.06%
+     - 53.09%
      - reported
    * - ``slvt_share.py``
      - final database
-     - 4.32% of 76,801 cells
+     - 4.06% of 76,828 cells
      - pass
    * - ``clock_skew.py``
      - final database and SPEF
-     - func 72.8 ps SS, 52.6 ps FF; shift 68.5 ps SS, 52.4 ps FF
+     - func 74.4 ps SS, 56.1 ps FF; shift 71.4 ps SS, 56.1 ps FF
      - pass
    * - ``clock_slew.py``
      - ``func`` and ``shift`` SDCs
@@ -314,12 +313,12 @@ database, in the ``make signoff`` run of that flow, and again in commit
      - nothing to check
    * - ``ir_clock_cells.py``
      - sign-off's voltage files
-     - VDD 0.667%, VSS 0.848% at 1.0 times power
+     - VDD 0.623%, VSS 0.692% at 1.0 times power
      - pass
    * - ``ir_maps.py``
      - sign-off's voltage files
-     - VDD 0.667%, VSS 0.848% at 1.0 times power
+     - VDD 0.624%, VSS 0.746% at 1.0 times power
      - pass
 
-``drc_windows.py`` is not part of ``make own-signoff``; its result on flow
-15 is in the record of sign-off 13 among the runs.
+``drc_windows.py`` is not part of ``make own-signoff``. Its result on flow
+15 is in the record of sign-off 13, and on flow 17 in the flow 17 record.

@@ -758,6 +758,13 @@ One more survivor, bit 0 of the shift amount inverted in the FMA's
 and 98 is even, so ``x`` and ``x`` with bit 0 inverted always compare
 alike (all 2,048 values of the 11-bit amount were checked).
 
+Another, bit 2 of ``beat_next`` stuck at 1 where the pivot's DROP jobs
+hand over to DGRAD, is equivalent as well. In the DGRAD region the pivot
+reads only bits 1 and 0 of ``beat``, and it clears ``beat`` when it leaves
+the region, so bits 4 to 2 are never read there. Sign-off sets this mutant
+aside when its analysis finishes in time and counts it as a survivor when
+it does not.
+
 The ``mutants`` targets of ``tests/unit/sequencer``, ``tests/unit/update``,
 ``tests/unit/pivot`` and ``tests/unit/job_ctrl`` apply these mutants to
 copies of the RTL and show that the unit tests fail on each. CI runs them

@@ -171,6 +171,16 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 248 left by the incremental route
      - not judged
+   * - :doc:`flow_17_crow_last`
+     - RTL at freeze with the change of commit ba273ef
+     - GDS from a clean checkout by ``make signoff``, ECO routed
+       incrementally
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,735
 
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
@@ -180,7 +190,10 @@ SIGNOFF PASS, sign-off 12 with the release bars) are described in the flow
 records. Sign-off 09 wrote
 ``runs/signoff.csv``, and sign-off 11 wrote it again with the same figures.
 :doc:`signoff_13_drc_samples` is the drc group alone on 35 more window
-samples of flow 15.
+samples of flow 15. Sign-offs 14 to 16 (flow 17, SIGNOFF PASS) are described
+in the flow 17 record: sign-off 14 ran inside ``make signoff``, sign-off 15
+wrote ``runs/signoff.csv`` again with flow 17's figures, and sign-off 16
+applied the release bars.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.
