@@ -43,10 +43,11 @@ build folder, pinned to eight cores, started at 13:52::
     route 15:19   eco 15:49   final 15:53   sign-off, own scripts, views 16:23
 
 Global routing ended with no overflow after 13 extra iterations (flow 15
-needed 9). The ECO copied two clock-tree buffers, added 13 buffers and 6
-hold buffers, and this time its route of the changed nets alone finished
-clean, so the stage took 30 minutes instead of 70 and the fallback to a
-full route was not used::
+needed 9). The ECO copied two clock-tree buffers, buffered five bare ports,
+added 13 buffers and resized 8 cells for slew, and added 6 hold buffers.
+This time its route of the changed nets alone finished clean, so the stage
+took 30 minutes instead of 70 and the fallback to a full route was not
+used::
 
     eco: before slow setup 0.19 ps hold 13.39 ps
     eco: before fast setup 256.86 ps hold -2.13 ps
@@ -148,36 +149,46 @@ with 2,408 cycles a pass, as before.
 DRC samples
 -----------
 
-``make drc-windows`` ran the drc group alone on flow 17's GDS for seeds
-2 to 6 and 36. Every run passed with no marker beyond the stock ones. With the
-default sample they cover 229 of the 432 windows; 203 were in no sample::
+The drc group ran alone on flow 17's GDS (``signoff run signoff/marg.toml
+--only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 17
+and 29 to 36, two seeds at a time on seven and eight cores. Seeds 18 to 28
+were stopped unfinished to leave time for the checks before landing. Every
+finished run passed with no marker beyond the stock ones. With the default
+sample they cover 296 of the 432 windows, and 136 were in no sample::
 
-    drc windows: 229 of 432 tiles in at least one passing sample, 203 in none (7 runs)
+    drc windows: 296 of 432 tiles in at least one passing sample, 136 in none (25 runs)
     
-    17 .............12.2.......
-    16 ......1.....1.3..1......
-    15 ...1.........15...1.2...
-    14 1......1......11632.....
-    13 .....1.......124232.....
-    12 .......1..1.2.33324..1..
-    11 .....1..1..1...3144...1.
-    10 ..11.....2....32.52.....
-     9 .111....12131.54214..1..
-     8 235.112245.42432263.....
-     7 1131244335233532332.....
-     6 .1.35.5554.314331311....
-     5 ..33251342334126531352..
-     4 ..215323422334243153241.
-     3 124333446163253452.24241
-     2 1...144443732.223341.34.
-     1 .....432223223332132244.
-     0 .......1341223122144....
+    17 .2.2.1.11....29221......
+    16 1..1..112...2171.1112...
+    15 .111...1.....392.21.3...
+    14 1.....22.21...78999.....
+    13 .....2.1....1399998..11.
+    12 .....1.1..2.2199689.211.
+    11 .1.1.1..11221149999...11
+    10 ..11...1.3....98999.....
+     9 .243322344475499999..1..
+     8 7999668999199996999.....
+     7 5654589999699999899..1.1
+     6 .1.8979999785999886331..
+     5 ..7999999899999999999651
+     4 .17999799999999999978983
+     3 159999999999898999889999
+     2 1...49999999589998993985
+     1 ....39999999997886899991
+     0 .......298669947859952..
+
+Of the 136 windows in no sample, 68 lie over the HB banks and the channels
+between them (columns 0 to 13, rows 9 to 17), 45 over the DB pair and the
+keep-out (columns 18 to 23, rows 6 to 17), 16 along the die's edges, and 7
+in the logic (five near the west edge and two north of the centre, at
+column 16). As on flow 15, the draw favours the dense logic in the south
+half.
 
 What was not checked
 --------------------
 
-The 203 windows outside every drc sample of flow 17 were not run by the
-deck. The ECO stage's trim of early leaf
+The 136 windows outside every drc sample of flow 17 were not run by the
+deck, and seeds 18 to 28 were not run. The ECO stage's trim of early leaf
 drivers did not run, since two buffers were copied.
 
 .. image:: flow_17_routed.png

@@ -61,7 +61,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 6 and 36, which together cover 229 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 203 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 17 and 29 to 36, which together cover 296 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 136 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -118,17 +118,17 @@ Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model (`model/`) with 152 tests, and the bench's vectors.
 - Full-size RTL of every unit, with unit tests, frozen at commit 4bc301a with
-  one change since (commit ba273ef), and
-  the self-checking bench (twelve runs, about 8 s together) that passes on the
-  RTL, from random register contents, on the design as Yosys reads it and on
-  the synthesized and final netlists.
+  one change since (commit ba273ef), and the self-checking bench (twelve
+  runs, about 8 s together) that passes on the RTL, from random register
+  contents, on the design as Yosys reads it and on the synthesized and final
+  netlists.
 - The flow from RTL to GDS at the freeze outline: synthesis that keeps the
   RTL's register names, scan with 16 chains on core_clk and one on apb_clk,
   a scan enable with its own buffer tree, clock gates copied at leaf level
   with a trim after the tree, the HB row mirrored so that each macro's gate
   stands at its clock pin, a clean detailed route, an ECO stage on the
-  extracted view, fill and GDS (flows 12 to 15 and 17), and the hand-off views
-  (`make views`).
+  extracted view, fill and GDS (flows 12 to 15 and 17), and the hand-off
+  views (`make views`).
 - `make signoff` from a clean checkout: flow 17, 2 h 31 min to the end of
   the views on eight cores, and flow 15 before the RTL change, which gave
   the layout of flow 14 again.
@@ -138,18 +138,19 @@ Closed:
 - The rtl check proves the final netlist of flow 17 against the RTL at
   every compare point, with no register left to random cycles.
 - Skew over every core_clk sink (74.4 ps at SS), after the ECO stage's copy
-  of two far-loaded tree buffers (flows 12 to 17).
+  of two far-loaded tree buffers (flows 12 to 15 and 17).
 - Setup, hold, slew, capacitance and port buffers at every corner in both
   modes (flows 14, 15 and 17), after the ECO stage's extraction got the
   vias' resistance, its repairs a margin and the flow's dont-use list.
 - GR's supply on the grid: grid, macros and LVS pass, and both rails' drop
-  and the drop at every clock cell are solved and met (flows 10 to 17).
+  and the drop at every clock cell are solved and met (flows 10 to 15 and
+  17).
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
   others fails a unit test or is equivalent (*Alshain-MARG specification*,
   section "Verification").
 - A full sign-off run and every own script on flows 10 to 15 and 17
-  (sign-offs 03 to 11 and 14 to 15); sign-off 15 recorded
+  (sign-offs 03 to 11, 14 and 15); sign-off 15 recorded
   `runs/signoff.csv`.
 - The unit tests' mutant targets run in CI (`make unit-mutants`).
 
@@ -157,11 +158,13 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of the die's windows
   (87 of 432). On flow 17 it ran on the default sample and on those of seeds
-  2 to 6 and 36 (`make drc-windows`, flow 17 record), and found nothing
-  beyond the stock markers. Together the 7 samples cover 229 of the 432
-  windows, and the 203 others have only the router's own check, which found
-  no violation. On flow 15, 36 samples had covered 314 windows (sign-off 13,
-  `runs/signoff_13_drc_samples.rst`).
+  2 to 17 and 29 to 36 (`make drc-windows`, flow 17 record), and found
+  nothing beyond the stock markers. Together the 25 samples cover 296 of the
+  432 windows. The 136 others (113 over the macros and the keep-out, 16
+  along the edges and 7 in the logic) have only the router's own check,
+  which found no violation. On flow 15, 36 samples had covered 314 windows
+  (sign-off 13, `runs/signoff_13_drc_samples.rst`). Seeds 18 to 28 were not
+  run on flow 17.
 - In flows 13 to 15 the ECO's detailed route of the changed nets alone
   stopped on two untouched flip-flops' scan-enable pins (DRT-1231, no
   access point), 8 and 16 um from the nearest cell that the ECO changed, so
