@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test unit-mutants bench-signoff signoff views drc-windows help
+.PHONY: all ci model-test unit-test unit-mutants unit-equiv bench-signoff signoff views drc-windows help
 
 all: ci
 
@@ -26,6 +26,11 @@ unit-mutants:
 	  $(MAKE) -C tests/unit/$$unit mutants || exit 1; \
 	done
 
+# the proof that the pivot unit's equivalent survivor changes no output, and
+# the proof's bad input, which must give a counterexample (about six minutes)
+unit-equiv:
+	$(MAKE) -C tests/unit/pivot equiv equiv-selftest
+
 # sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:
 	$(SIGNOFF) run signoff/marg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -35,7 +40,7 @@ bench-signoff:
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test unit-mutants bench-signoff bench-random yosys-bench ci-place
+ci: model-test unit-test unit-mutants unit-equiv bench-signoff bench-random yosys-bench ci-place
 
 # hand-off views of the routed block
 views: final

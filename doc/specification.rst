@@ -763,7 +763,17 @@ hand over to DGRAD, is equivalent as well. In the DGRAD region the pivot
 reads only bits 1 and 0 of ``beat``, and it clears ``beat`` when it leaves
 the region, so bits 4 to 2 are never read there. Sign-off sets this mutant
 aside when its analysis finishes in time and counts it as a survivor when
-it does not.
+it does not. ``tests/unit/pivot/equiv.py`` (``make unit-equiv``, in CI)
+proves it: a miter of the pivot unit and its mutant, with shared inputs and
+the FMA, seed table and clock gate cut out, keeps every output pair equal
+in every cycle from any start state that the two copies share. SBY proves
+by k-induction an invariant that holds every register pair equal but
+``beat``, and the mutant's ``beat`` equal to the original's or, in the
+DGRAD region, 4 more. The same script on bit 0 of that value stuck at 1
+fails, with a counterexample in which ``db_addr`` differs five cycles from
+the shared start. The proof writes the registers behind the unit's clock
+gate as enabled registers on the unit's clock, which loads alike at every
+rising edge, and takes undefined values as 0 in both copies.
 
 The ``mutants`` targets of ``tests/unit/sequencer``, ``tests/unit/update``,
 ``tests/unit/pivot`` and ``tests/unit/job_ctrl`` apply these mutants to

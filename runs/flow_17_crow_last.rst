@@ -120,6 +120,15 @@ on the loaded machine. It is equivalent: in the DGRAD region only bits 1
 and 0 of ``beat`` are read, and leaving the region clears ``beat``
 (*Alshain-MARG specification*, section "Verification").
 
+In the next session the mutants group ran alone on the same sources with
+``patience = 8`` in place of 2 (a trial in a work copy, not committed), and
+mutant 28 stayed a survivor: its analysis log reports no failing output in
+7 time frames and stops at its frame limit of 8, so a longer time-out does
+not decide it. ``tests/unit/pivot/equiv.py`` (``make unit-equiv``) now
+proves it equivalent by k-induction, in about three minutes, and its bad
+input (bit 0 of the same value stuck at 1) gives a counterexample at
+``db_addr`` five cycles from a shared start.
+
 The hot spots of both rails are in ``runs/flow_17_ir_hot_spots.txt``, with
 the maps at 1.25 times in ``runs/flow_17_ir_vdd.png`` and
 ``runs/flow_17_ir_vss.png``. The worst VSS bounce moved from a clock-tree
@@ -150,45 +159,48 @@ DRC samples
 -----------
 
 The drc group ran alone on flow 17's GDS (``signoff run signoff/marg.toml
---only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 17
-and 29 to 36, two seeds at a time on seven and eight cores. Seeds 18 to 28
-were stopped unfinished to leave time for the checks before landing. Every
-finished run passed with no marker beyond the stock ones. With the default
-sample they cover 296 of the 432 windows, and 136 were in no sample::
+--only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 36,
+two seeds at a time: seeds 2 to 17 and 29 to 36 on seven and eight cores in
+one session, and seeds 18 to 28 on six cores each in the next, 483 to 524
+s a seed. Every run passed with no marker beyond the stock ones. With the
+default sample the 36 samples cover 319 of the 432 windows, and 113 were
+in no sample (``scripts/drc_windows.py``, which fails while any window is
+in no sample)::
 
-    drc windows: 296 of 432 tiles in at least one passing sample, 136 in none (25 runs)
-    
-    17 .2.2.1.11....29221......
-    16 1..1..112...2171.1112...
-    15 .111...1.....392.21.3...
-    14 1.....22.21...78999.....
-    13 .....2.1....1399998..11.
-    12 .....1.1..2.2199689.211.
-    11 .1.1.1..11221149999...11
-    10 ..11...1.3....98999.....
-     9 .243322344475499999..1..
-     8 7999668999199996999.....
-     7 5654589999699999899..1.1
-     6 .1.8979999785999886331..
-     5 ..7999999899999999999651
-     4 .17999799999999999978983
-     3 159999999999898999889999
-     2 1...49999999589998993985
-     1 ....39999999997886899991
-     0 .......298669947859952..
+    drc windows: 319 of 432 tiles in at least one passing sample, 113 in none (36 runs)
+    samples per tile, north row first:
+      17 .2.2.1111...129231......
+      16 1..1.1112...3191.1122...
+      15 .111...21...2492.31.3...
+      14 1.1...22.21..299999.....
+      13 ....12.2111.23999991.11.
+      12 .....1.1114.2299999.212.
+      11 11.1.2..21422279999...11
+      10 ..11...2.3.1..99999.....
+       9 1263526685486799999.11..
+       8 9999999999199999999.....
+       7 88899999997999999991.1.1
+       6 .129999999999999998442..
+       5 ..9999999999999999999971
+       4 .19999999999999999999997
+       3 159999999999999999999999
+       2 1...79999999999999998997
+       1 .2..39999999999998999992
+       0 .11....599999999989953..
 
-Of the 136 windows in no sample, 68 lie over the HB banks and the channels
-between them (columns 0 to 13, rows 9 to 17), 45 over the DB pair and the
-keep-out (columns 18 to 23, rows 6 to 17), 16 along the die's edges, and 7
-in the logic (five near the west edge and two north of the centre, at
-column 16). As on flow 15, the draw favours the dense logic in the south
-half.
+Of the 113 windows in no sample, 52 lie over the HB banks and the channels
+between them (columns 0 to 13, rows 9 to 17), 42 over the DB pair and the
+keep-out (columns 18 to 23, rows 6 to 17), 11 along the south and west
+edges, and 8 in the logic (six near the south-west corner and two north of
+the centre, at column 16). The eleven seeds 18 to 28 added 23 windows. As
+on flow 15, the draw favours the dense logic in the south half.
 
 What was not checked
 --------------------
 
-The 136 windows outside every drc sample of flow 17 were not run by the
-deck, and seeds 18 to 28 were not run. The ECO stage's trim of early leaf
-drivers did not run, since two buffers were copied.
+The 113 windows outside every drc sample of flow 17 were not run by the
+deck. The ECO stage's trim of early leaf drivers did not run in flow 17,
+since two buffers were copied; a dry run of it on flow 17's ECO database is
+described in ``runs/flow_17_trim_trial.rst``.
 
 .. image:: flow_17_routed.png

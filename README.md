@@ -53,7 +53,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | sign-off bench group, runs `keyframe` and `power_virus` | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
 | Synthesized logic cells | at most 104,000 | 69,631 (76,048 cells) | sign-off size, sign-off 15 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent | sign-off mutants, sign-off 15 and CI; `signoff run --only mutants --seed N`; the `mutants` targets under `tests/unit` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent, one of them proved by `make unit-equiv` | sign-off mutants, sign-off 15 and CI; `signoff run --only mutants --seed N`; the `mutants` targets under `tests/unit` | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 15 and CI | met |
 | Bench on the final netlist, BIST from APB included | every run passes | 24 of 24 (twelve runs on both netlists, three random starts and all ones) | sign-off gatesim, sign-off 15 | met |
 | Final netlist against the RTL | proved | proved, with no compare point left to random cycles | sign-off rtl and equiv, sign-off 15 | met |
@@ -61,7 +61,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 17 and 29 to 36, which together cover 296 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 136 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 36, which together cover 319 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 113 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -77,6 +77,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 - the installed `signoff` command, which is the project's sign-off
 - OpenROAD-flow-scripts (`FLOW_HOME`) with its ASAP7 platform, and OpenROAD
 - Yosys with its built-in `read_slang` front end
+- SBY with Yices (the proof under `tests/unit/pivot`)
 - Verilator 5 and Icarus Verilog
 - KLayout
 - Python 3 with numpy and pytest (`requirements-ci.txt`)
@@ -91,6 +92,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
 | `unit-mutants` | the `mutants` targets of `tests/unit/sequencer`, `update`, `pivot` and `job_ctrl`: each listed RTL edit must make its unit test fail |
+| `unit-equiv` | the proof that the pivot's equivalent survivor changes no output, and a counterexample on the proof's bad input (`tests/unit/pivot/equiv.py`) |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
 | `bench-random` | the twelve bench runs from random register contents, three seeds |
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
@@ -148,7 +150,8 @@ Closed:
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
   others fails a unit test or is equivalent (*Alshain-MARG specification*,
-  section "Verification").
+  section "Verification"). The pivot's equivalent survivor is proved by
+  k-induction (`make unit-equiv`), whose bad input gives a counterexample.
 - A full sign-off run and every own script on flows 10 to 15 and 17
   (sign-offs 03 to 11, 14 and 15); sign-off 15 recorded
   `runs/signoff.csv`.
@@ -158,13 +161,11 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of the die's windows
   (87 of 432). On flow 17 it ran on the default sample and on those of seeds
-  2 to 17 and 29 to 36 (`make drc-windows`, flow 17 record), and found
-  nothing beyond the stock markers. Together the 25 samples cover 296 of the
-  432 windows. The 136 others (113 over the macros and the keep-out, 16
-  along the edges and 7 in the logic) have only the router's own check,
-  which found no violation. On flow 15, 36 samples had covered 314 windows
-  (sign-off 13, `runs/signoff_13_drc_samples.rst`). Seeds 18 to 28 were not
-  run on flow 17.
+  2 to 36 (`make drc-windows`, flow 17 record), and found nothing beyond the
+  stock markers. Together the 36 samples cover 319 of the 432 windows. The
+  113 others (94 over the macros and the keep-out, 11 along the edges and 8
+  in the logic) have only the router's own check, which found no
+  violation.
 - In flows 13 to 15 the ECO's detailed route of the changed nets alone
   stopped on two untouched flip-flops' scan-enable pins (DRT-1231, no
   access point), 8 and 16 um from the nearest cell that the ECO changed, so
