@@ -173,8 +173,13 @@ Open:
   Flow 16 (`runs/flow_16_eco_retry.rst`) removed the named nets' wires and
   routed again instead, which did not converge. In flow 17 the route of
   the changed nets finished clean in 22 minutes. The cause of DRT-1231 is
-  not known, so the fallback stays. The stage's trim of early leaf drivers
-  has not run on a layout yet (it runs only when no buffer was copied).
+  not known, so the fallback stays.
+- The ECO stage's trim of early leaf drivers, which runs only when no tree
+  buffer was copied, did not run in flow 17. A trial of the stage on flow
+  17's ECO database (`runs/flow_17_trim_trial.rst`) ran it: it buffered two
+  of a leaf buffer's three clock-gate loads, and the third came earlier, so
+  skew went from 74.4 to 76.2 ps. The trim does not look again at the other
+  loads of a net that it edits, and it stays unchanged in the flow.
 - Survivors stay in every draw: 3 of 30 and 2 of 20 in the default draw, and
   up to 4 of 30 in the others. None of them shows at the ports in legal
   operation, so the top-level testbench cannot catch them. The unit tests'
