@@ -26,10 +26,10 @@ unit-mutants:
 	  $(MAKE) -C tests/unit/$$unit mutants || exit 1; \
 	done
 
-# the proof that the pivot unit's equivalent survivor changes no output, and
-# the proof's bad input, which must give a counterexample (about six minutes)
+# the proofs that the equivalent mutant survivors change no output, and
+# their bad inputs, which must give counterexamples (about six minutes)
 unit-equiv:
-	$(MAKE) -C tests/unit/pivot equiv equiv-selftest
+	$(MAKE) -C tests/equiv
 
 # sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:

@@ -756,24 +756,28 @@ test looks inside the unit for each:
 One more survivor, bit 0 of the shift amount inverted in the FMA's
 ``shift_raw > 97`` compare, is equivalent: ``x > 97`` equals ``x >= 98``,
 and 98 is even, so ``x`` and ``x`` with bit 0 inverted always compare
-alike (all 2,048 values of the 11-bit amount were checked).
+alike. ``tests/equiv/equiv.py`` (``make unit-equiv``, in CI) proves it on
+the FMA's RTL: with the registers of the FMA and its mutant cut open, a SAT
+proof finds no shared state and inputs that give different outputs or next
+state. Its bad input, bit 1 inverted, gives a counterexample with an amount
+of 96.
 
 Another, bit 2 of ``beat_next`` stuck at 1 where the pivot's DROP jobs
 hand over to DGRAD, is equivalent as well. In the DGRAD region the pivot
 reads only bits 1 and 0 of ``beat``, and it clears ``beat`` when it leaves
 the region, so bits 4 to 2 are never read there. Sign-off sets this mutant
 aside when its analysis finishes in time and counts it as a survivor when
-it does not. ``tests/unit/pivot/equiv.py`` (``make unit-equiv``, in CI)
-proves it: a miter of the pivot unit and its mutant, with shared inputs and
-the FMA, seed table and clock gate cut out, keeps every output pair equal
-in every cycle from any start state that the two copies share. SBY proves
-by k-induction an invariant that holds every register pair equal but
-``beat``, and the mutant's ``beat`` equal to the original's or, in the
-DGRAD region, 4 more. The same script on bit 0 of that value stuck at 1
-fails, with a counterexample in which ``db_addr`` differs five cycles from
-the shared start. The proof writes the registers behind the unit's clock
-gate as enabled registers on the unit's clock, which loads alike at every
-rising edge, and takes undefined values as 0 in both copies.
+it does not. ``tests/equiv/equiv.py`` proves it: a miter of the pivot unit
+and its mutant, with shared inputs and the FMA, seed table and clock gate
+cut out, keeps every output pair equal in every cycle from any start state
+that the two copies share. SBY proves by k-induction an invariant that
+holds every register pair equal but ``beat``, and the mutant's ``beat``
+equal to the original's or, in the DGRAD region, 4 more. Its bad input,
+bit 0 of that value stuck at 1, gives a counterexample in which
+``db_addr`` differs five cycles from the shared start. The proof writes the
+registers behind the unit's clock gate as enabled registers on the unit's
+clock, which load alike at every rising edge. Both proofs take undefined
+values as 0 in both copies.
 
 The ``mutants`` targets of ``tests/unit/sequencer``, ``tests/unit/update``,
 ``tests/unit/pivot`` and ``tests/unit/job_ctrl`` apply these mutants to

@@ -124,7 +124,7 @@ In the next session the mutants group ran alone on the same sources with
 ``patience = 8`` in place of 2 (a trial in a work copy, not committed), and
 mutant 28 stayed a survivor: its analysis log reports no failing output in
 7 time frames and stops at its frame limit of 8, so a longer time-out does
-not decide it. ``tests/unit/pivot/equiv.py`` (``make unit-equiv``) now
+not decide it. ``tests/equiv/equiv.py`` (``make unit-equiv``) now
 proves it equivalent by k-induction, in about three minutes, and its bad
 input (bit 0 of the same value stuck at 1) gives a counterexample at
 ``db_addr`` five cycles from a shared start.

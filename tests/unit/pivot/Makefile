@@ -15,7 +15,7 @@ SOURCES := \
   $(ROOT)/tests/unit/cells/ICGx1_ASAP7_75t_R.sv \
   tb_marg_pivot.sv
 
-.PHONY: all run selftest lint gates mutants equiv equiv-selftest clean
+.PHONY: all run selftest lint gates mutants clean
 
 all: run selftest
 
@@ -71,15 +71,6 @@ gates: $(BUILD)/gates/obj/Vtb_marg_pivot $(BUILD)/jobs.txt
 # Every mutant in mutants.py must make the test fail.
 mutants:
 	$(PYTHON) mutants.py
-
-# Sign-off's survivor with beat_next's bit 2 stuck at 1 is proved to change
-# no output (about three minutes), and the proof's bad input, bit 0 stuck at
-# 1, must give a counterexample at the ports (about three minutes).
-equiv:
-	$(PYTHON) equiv.py --mutant beat-bit2 --expect equivalent --out $(BUILD)/equiv
-
-equiv-selftest:
-	$(PYTHON) equiv.py --mutant beat-bit0 --expect differs --out $(BUILD)/equiv
 
 clean:
 	rm -rf $(BUILD)/gates $(BUILD)/obj $(BUILD)/jobs.txt $(BUILD)/jobs_bad.txt $(BUILD)/selftest.log

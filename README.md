@@ -53,7 +53,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | sign-off bench group, runs `keyframe` and `power_virus` | met |
 | Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
 | Synthesized logic cells | at most 104,000 | 69,631 (76,048 cells) | sign-off size, sign-off 15 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent, one of them proved by `make unit-equiv` | sign-off mutants, sign-off 15 and CI; `signoff run --only mutants --seed N`; the `mutants` targets under `tests/unit` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent, both proved by `make unit-equiv` | sign-off mutants, sign-off 15 and CI; `signoff run --only mutants --seed N`; the `mutants` targets under `tests/unit` | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 15 and CI | met |
 | Bench on the final netlist, BIST from APB included | every run passes | 24 of 24 (twelve runs on both netlists, three random starts and all ones) | sign-off gatesim, sign-off 15 | met |
 | Final netlist against the RTL | proved | proved, with no compare point left to random cycles | sign-off rtl and equiv, sign-off 15 | met |
@@ -77,7 +77,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 - the installed `signoff` command, which is the project's sign-off
 - OpenROAD-flow-scripts (`FLOW_HOME`) with its ASAP7 platform, and OpenROAD
 - Yosys with its built-in `read_slang` front end
-- SBY with Yices (the proof under `tests/unit/pivot`)
+- SBY with Yices (the proofs under `tests/equiv`)
 - Verilator 5 and Icarus Verilog
 - KLayout
 - Python 3 with numpy and pytest (`requirements-ci.txt`)
@@ -92,7 +92,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 | `model-test` | the reference model's own tests |
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
 | `unit-mutants` | the `mutants` targets of `tests/unit/sequencer`, `update`, `pivot` and `job_ctrl`: each listed RTL edit must make its unit test fail |
-| `unit-equiv` | the proof that the pivot's equivalent survivor changes no output, and a counterexample on the proof's bad input (`tests/unit/pivot/equiv.py`) |
+| `unit-equiv` | the proofs that the two equivalent mutant survivors change no output, and a counterexample on each proof's bad input (`tests/equiv`) |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
 | `bench-random` | the twelve bench runs from random register contents, three seeds |
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
@@ -150,12 +150,13 @@ Closed:
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
   others fails a unit test or is equivalent (*Alshain-MARG specification*,
-  section "Verification"). The pivot's equivalent survivor is proved by
-  k-induction (`make unit-equiv`), whose bad input gives a counterexample.
+  section "Verification"). Both equivalent survivors are proved
+  (`make unit-equiv`), and each proof's bad input gives a counterexample.
 - A full sign-off run and every own script on flows 10 to 15 and 17
   (sign-offs 03 to 11, 14 and 15); sign-off 15 recorded
   `runs/signoff.csv`.
-- The unit tests' mutant targets run in CI (`make unit-mutants`).
+- The unit tests' mutant targets and the equivalence proofs run in CI
+  (`make unit-mutants`, `make unit-equiv`).
 
 Open:
 
