@@ -59,7 +59,7 @@ signoff: final
 # the tiles of the die that the samples, with the full run's, cover together
 # (scripts/drc_windows.py). A seed's run is kept while the GDS that it read
 # is unchanged; each new one takes about 8 minutes on eight cores.
-DRC_SEEDS ?= $(shell seq 2 36)
+DRC_SEEDS ?= $(shell seq 2 60)
 DRC_GDS = build/flow/results/asap7/marg/base/6_final.gds
 PYTHON_EXE ?= python3
 drc-windows:

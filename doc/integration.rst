@@ -251,10 +251,10 @@ passed the whole sign-off (sign-offs 14 to 16).
 Known limitations
 -----------------
 
-* Sign-off ran the kit's DRC deck on 36 samples of 87 of the die's 432
+* Sign-off ran the kit's DRC deck on 60 samples of 87 of the die's 432
   windows of flow 17 (sign-off 15 and ``make drc-windows``), which together
-  cover 319 windows and found nothing beyond the stock markers. The 113
-  others lie mostly over the macros and the keep-out (94). The router's own
+  cover 348 windows and found nothing beyond the stock markers. The 84
+  others lie mostly over the macros and the keep-out (70). The router's own
   check covers the whole die and found no violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are

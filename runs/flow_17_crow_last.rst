@@ -159,46 +159,47 @@ DRC samples
 -----------
 
 The drc group ran alone on flow 17's GDS (``signoff run signoff/marg.toml
---only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 36,
+--only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 60,
 two seeds at a time: seeds 2 to 17 and 29 to 36 on seven and eight cores in
-one session, and seeds 18 to 28 on six cores each in the next, 483 to 524
-s a seed. Every run passed with no marker beyond the stock ones. With the
-default sample the 36 samples cover 319 of the 432 windows, and 113 were
-in no sample (``scripts/drc_windows.py``, which fails while any window is
-in no sample)::
+one session, and seeds 18 to 28 and 37 to 60 on six cores each in the
+next, 483 to 547 s a seed. Every run passed with no marker beyond the stock
+ones. With the default sample the 60 samples cover 348 of the 432 windows,
+and 84 were in no sample (``scripts/drc_windows.py``, which fails while any
+window is in no sample)::
 
-    drc windows: 319 of 432 tiles in at least one passing sample, 113 in none (36 runs)
+    drc windows: 348 of 432 tiles in at least one passing sample, 84 in none (60 runs)
     samples per tile, north row first:
-      17 .2.2.1111...129231......
-      16 1..1.1112...3191.1122...
-      15 .111...21...2492.31.3...
-      14 1.1...22.21..299999.....
-      13 ....12.2111.23999991.11.
-      12 .....1.1114.2299999.212.
-      11 11.1.2..21422279999...11
-      10 ..11...2.3.1..99999.....
-       9 1263526685486799999.11..
-       8 9999999999199999999.....
-       7 88899999997999999991.1.1
-       6 .129999999999999998442..
-       5 ..9999999999999999999971
-       4 .19999999999999999999997
-       3 159999999999999999999999
-       2 1...79999999999999998997
-       1 .2..39999999999998999992
-       0 .11....599999999989953..
+      17 .222.1216...1393411.1...
+      16 1..1.2113...329311122...
+      15 123112.32...2492131.4...
+      14 2.3.1.23121.2499999.1...
+      13 ..1.22.3211145999991.11.
+      12 ..221211124.3299999.2131
+      11 11.1.2..31523399999...11
+      10 ..21.1.2.4133.99999.1...
+       9 3598857999599999999.11..
+       8 99999999992999999991...1
+       7 99999999999999999991.111
+       6 1139999999999999999996..
+       5 ..9999999999999999999993
+       4 .29999999999999999999999
+       3 179999999999999999999999
+       2 1...99999999999999999999
+       1 .2..49999999999999999994
+       0 .21.21.999999999999974..
 
-Of the 113 windows in no sample, 52 lie over the HB banks and the channels
-between them (columns 0 to 13, rows 9 to 17), 42 over the DB pair and the
-keep-out (columns 18 to 23, rows 6 to 17), 11 along the south and west
-edges, and 8 in the logic (six near the south-west corner and two north of
-the centre, at column 16). The eleven seeds 18 to 28 added 23 windows. As
-on flow 15, the draw favours the dense logic in the south half.
+Of the 84 windows in no sample, 36 lie over the HB banks and the channels
+between them (columns 0 to 13, rows 9 to 17), 34 over the DB pair and the
+keep-out (columns 18 to 23, rows 6 to 17), 8 along the south and west
+edges, and 6 in the logic near the south-west corner and the west edge.
+After seeds 2 to 36 (36 samples) 113 windows were in no sample; the 24
+seeds 37 to 60 added 29. As on flow 15, the draw favours the dense logic in
+the south half, and a window over a macro or the keep-out is seldom drawn.
 
 What was not checked
 --------------------
 
-The 113 windows outside every drc sample of flow 17 were not run by the
+The 84 windows outside every drc sample of flow 17 were not run by the
 deck. The ECO stage's trim of early leaf drivers did not run in flow 17,
 since two buffers were copied; a dry run of it on flow 17's ECO database is
 described in ``runs/flow_17_trim_trial.rst``.

@@ -61,7 +61,7 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 36, which together cover 319 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 113 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60, which together cover 348 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 84 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -106,7 +106,7 @@ see a long wire, buffers bare ports, repairs slew, setup and hold with
 margins, and routes the changed nets again, or the whole block from the
 guides if that fails; 30 minutes in flow 17, 70 with the full route), `make
 unit-mutants` (also part of `make ci`), `make drc-windows` (sign-off's drc
-group on the window samples of `DRC_SEEDS`, 2 to 36 unless given, about 8
+group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
 minutes each, and the windows that they cover together), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC into
@@ -162,11 +162,11 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of the die's windows
   (87 of 432). On flow 17 it ran on the default sample and on those of seeds
-  2 to 36 (`make drc-windows`, flow 17 record), and found nothing beyond the
-  stock markers. Together the 36 samples cover 319 of the 432 windows. The
-  113 others (94 over the macros and the keep-out, 11 along the edges and 8
-  in the logic) have only the router's own check, which found no
-  violation.
+  2 to 60 (`make drc-windows`, flow 17 record), and found nothing beyond the
+  stock markers. Together the 60 samples cover 348 of the 432 windows. The
+  84 others (70 over the macros and the keep-out, 8 along the edges and 6
+  in the logic near the south-west corner) have only the router's own
+  check, which found no violation.
 - In flows 13 to 15 the ECO's detailed route of the changed nets alone
   stopped on two untouched flip-flops' scan-enable pins (DRT-1231, no
   access point), 8 and 16 um from the nearest cell that the ECO changed, so
