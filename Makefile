@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test unit-mutants unit-equiv bench-signoff signoff views drc-windows help
+.PHONY: all ci model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows help
 
 all: ci
 
@@ -31,6 +31,10 @@ unit-mutants:
 unit-equiv:
 	$(MAKE) -C tests/equiv
 
+# the hand-off views' checks on small good and bad inputs (seconds)
+views-test:
+	$(MAKE) -C tests/views
+
 # sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:
 	$(SIGNOFF) run signoff/marg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -40,7 +44,7 @@ bench-signoff:
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test unit-mutants unit-equiv bench-signoff bench-random yosys-bench ci-place
+ci: model-test unit-test unit-mutants unit-equiv views-test bench-signoff bench-random yosys-bench ci-place
 
 # hand-off views of the routed block
 views: final

@@ -238,7 +238,16 @@ into ``build/views``. None is kept in the repository.
    * - ``marg_slow.lib``, ``marg_fast.lib``
      - timing models, each written in an OpenROAD session of its own from
        the functional constraints with every port driver left out, so the
-       SoC's own drivers are not counted twice
+       SoC's own drivers are not counted twice. ``flow/views_lib.py`` gives
+       the cell the die's area (231.174 x 177.930 um, 41,132.790 um2; the
+       writer puts the sum of the instances' areas there), a voltage map
+       of VDD at the corner's voltage and VSS at 0 V, ``pg_pin`` groups
+       VDD and VSS, and ``related_power_pin`` and ``related_ground_pin`` on
+       every pin. It then checks both views: they parse as Liberty, their
+       pins and directions are the abstract's, they hold the same arcs, and
+       every delay and transition value of the fast view is below the slow
+       view's, which a fast view with the slow corner's delays would break
+       (``make views-test`` shows each of these failing on a bad input)
    * - ``marg_func.sdc``
      - the functional constraints as the slow view read them
    * - ``marg.v``, ``marg.spef``
@@ -246,7 +255,13 @@ into ``build/views``. None is kept in the repository.
 
 Every view of today's build comes from the layout of flow 17, which
 ``make signoff`` built from a clean checkout of commit ba273ef and which
-passed the whole sign-off (sign-offs 14 to 16).
+passed the whole sign-off (sign-offs 14 to 16). The Liberty views and the
+LEF were written again from that layout with the finishing step above
+(``runs/flow_17_views.rst``).
+
+The Liberty views are of the functional mode alone: the scan ports have no
+timing arcs in them, and a parent that times scan shift needs the block's
+``constraints/shift.sdc`` and its netlist and parasitics.
 
 Known limitations
 -----------------

@@ -57,6 +57,11 @@ for view in $selected; do
           openroad -no_init -threads 4 -exit "$root/flow/views.tcl" > "$log" 2>&1 ||
           fail "the $corner Liberty view failed, see $log"
         grep '^views:' "$log"
+        die=$(sed -n 's/^views: die \([0-9.]*\) \([0-9.]*\)$/\1 \2/p' "$log")
+        [ -n "$die" ] || fail "no die size in $log"
+        # shellcheck disable=SC2086
+        "$root/flow/views_lib.py" finish "$views/logs/marg_${corner}_raw.lib" "$views/marg_$corner.lib" --die $die ||
+          fail "the $corner Liberty view could not be finished"
       done
       # the constraints as the slow view read them, without drivers
       cp "$views/logs/marg_slow_read.sdc" "$views/marg_func.sdc"
@@ -72,4 +77,13 @@ for view in $selected; do
       ;;
   esac
 done
+
+# the Liberty views against each other and against the abstract
+case " $selected " in
+  *" lib "*|*" lef "*)
+    need "$views/marg_slow.lib" "$views/marg_fast.lib" "$views/marg.lef"
+    "$root/flow/views_lib.py" check --slow "$views/marg_slow.lib" --fast "$views/marg_fast.lib" --lef "$views/marg.lef" ||
+      fail "the Liberty views do not match each other or the abstract"
+    ;;
+esac
 ls -l "$views"

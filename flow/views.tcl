@@ -73,10 +73,15 @@ set_propagated_clock [all_clocks]
 # The model would otherwise carry the clocks' source latency in its arcs.
 set_clock_latency -source 0 [all_clocks]
 
-set lib_file $out/marg_$corner.lib
+# The writer's file is finished by flow/views_lib.py, which gives the cell
+# the die's area and the supply pins.
+set lib_file $work/marg_${corner}_raw.lib
 file delete $lib_file
 write_timing_model -library_name marg_$corner $lib_file
 if {![file exists $lib_file] || [file size $lib_file] == 0} {
   error "views: write_timing_model left no $lib_file"
 }
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "views: wrote $lib_file"
+puts [format "views: die %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]

@@ -194,8 +194,10 @@ samples of flow 15. Sign-offs 14 to 16 (flow 17, SIGNOFF PASS) are described
 in the flow 17 record: sign-off 14 ran inside ``make signoff``, sign-off 15
 wrote ``runs/signoff.csv`` again with flow 17's figures, and sign-off 16
 applied the release bars. The drc group alone on the samples of seeds 2 to
-60 of flow 17 is also in the flow 17 record, and :doc:`flow_17_trim_trial`
-is a trial of the ECO stage's clock trim on flow 17's ECO database.
+60 of flow 17 is also in the flow 17 record, :doc:`flow_17_trim_trial`
+is a trial of the ECO stage's clock trim on flow 17's ECO database, and
+:doc:`flow_17_views` writes flow 17's Liberty views and LEF again with the
+finishing step and check of the Liberty views.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.

@@ -93,6 +93,7 @@ The test command is `.ci/run`. It installs what the checks use and runs
 | `unit-test` | the FMA vectors and the unit tests under `tests/unit` |
 | `unit-mutants` | the `mutants` targets of `tests/unit/sequencer`, `update`, `pivot` and `job_ctrl`: each listed RTL edit must make its unit test fail |
 | `unit-equiv` | the proofs that the two equivalent mutant survivors change no output, and a counterexample on each proof's bad input (`tests/equiv`) |
+| `views-test` | the hand-off views' checks (`flow/views_lib.py`, `flow/views_lef.py`) pass on small good views and fail on each bad one (`tests/views`) |
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
 | `bench-random` | the twelve bench runs from random register contents, three seeds |
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
@@ -110,7 +111,9 @@ group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
 minutes each, and the windows that they cover together), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC into
-`build/views`) and `make signoff` (all of it from a clean checkout, which
+`build/views`; the Liberty views get the die's area and supply pins and are
+checked against each other and the LEF, *Alshain-MARG integration notes*,
+section "Hand-off views") and `make signoff` (all of it from a clean checkout, which
 takes hours and stays out of CI).
 
 ## Status
@@ -130,7 +133,9 @@ Closed:
   with a trim after the tree, the HB row mirrored so that each macro's gate
   stands at its clock pin, a clean detailed route, an ECO stage on the
   extracted view, fill and GDS (flows 12 to 15 and 17), and the hand-off
-  views (`make views`).
+  views (`make views`), whose Liberty views carry the die's area and the
+  supply pins and are checked against each other and the LEF (flow 17's
+  written again, `runs/flow_17_views.rst`).
 - `make signoff` from a clean checkout: flow 17, 2 h 31 min to the end of
   the views on eight cores, and flow 15 before the RTL change, which gave
   the layout of flow 14 again.
