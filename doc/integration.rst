@@ -236,20 +236,33 @@ into ``build/views``. None is kept in the repository.
      - abstract with VDD and VSS pins on the M9 straps, signal pins on M4
        (east and west) and M5 (south), obstructions on M1 to M9
    * - ``marg_slow.lib``, ``marg_fast.lib``
-     - timing models, each written in an OpenROAD session of its own from
-       the functional constraints with every port driver left out, so the
-       SoC's own drivers are not counted twice. ``flow/views_lib.py`` gives
-       the cell the die's area (231.174 x 177.930 um, 41,132.790 um2; the
-       writer puts the sum of the instances' areas there), a voltage map
-       of VDD at the corner's voltage and VSS at 0 V, ``pg_pin`` groups
-       VDD and VSS, and ``related_power_pin`` and ``related_ground_pin`` on
-       every pin. It then checks both views: they parse as Liberty, their
-       pins and directions are the abstract's, they hold the same arcs, and
-       every delay and transition value of the fast view is below the slow
-       view's, which a fast view with the slow corner's delays would break
-       (``make views-test`` shows each of these failing on a bad input)
-   * - ``marg_func.sdc``
-     - the functional constraints as the slow view read them
+     - timing models of the functional mode, each written in an OpenROAD
+       session of its own from the functional constraints with every port
+       driver left out, so the SoC's own drivers are not counted twice.
+       ``flow/views_lib.py`` gives the cell the die's area (231.174 x
+       177.930 um, 41,132.790 um2; the writer puts the sum of the
+       instances' areas there), a voltage map of VDD at the corner's
+       voltage and VSS at 0 V, ``pg_pin`` groups VDD and VSS, and
+       ``related_power_pin`` and ``related_ground_pin`` on every pin. It
+       then checks both views: they parse as Liberty, their pins and
+       directions are the abstract's, they hold the same arcs, every
+       stream port has an arc, and every delay and transition value of the
+       fast view is below the slow view's, which a fast view with the slow
+       corner's delays would break (``make views-test`` shows each of these
+       failing on a bad input)
+   * - ``marg_slow_shift.lib``, ``marg_fast_shift.lib``
+     - timing models of scan, written and checked in the same way from the
+       shift constraints, with every scan input and output required to
+       have an arc. OpenSTA passes no rising clock edge through a clock
+       gate whose test enable is held at 1, so with the shift mode's
+       ``scan_en`` held at 1 the flops behind clock gates lose their clock
+       and 10 of the 17 chains had no arc. These views are therefore
+       written with ``scan_en`` free: they hold the shift and the capture
+       paths, at the shift mode's 10 ns clocks, and ``scan_en`` has arcs
+       of its own
+   * - ``marg_func.sdc``, ``marg_shift.sdc``
+     - each mode's constraints as its slow view read them, without
+       drivers, ``scan_en`` held at 1 in shift
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
@@ -259,9 +272,9 @@ passed the whole sign-off (sign-offs 14 to 16). The Liberty views and the
 LEF were written again from that layout with the finishing step above
 (``runs/flow_17_views.rst``).
 
-The Liberty views are of the functional mode alone: the scan ports have no
-timing arcs in them, and a parent that times scan shift needs the block's
-``constraints/shift.sdc`` and its netlist and parasitics.
+The scan ports have no arcs in the functional views, since that mode holds
+``test_mode`` and ``scan_en`` at 0; a parent that times scan uses the shift
+views.
 
 Known limitations
 -----------------

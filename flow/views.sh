@@ -5,9 +5,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 results=${MARG_RESULTS:-$root/build/flow/results/asap7/marg/base}
 views=${MARG_VIEWS_DIR:-$root/build/views}
 odb=${MARG_VIEWS_ODB:-$results/6_final.odb}
-# The views take the functional mode's constraints. The flow's own SDC
-# leaves the scan enable free and is not for a parent.
-sdc=${MARG_VIEWS_SDC:-$root/constraints/func.sdc}
+# The views take the constraints of the block's modes, a Liberty view of
+# each mode at each corner: marg_<corner>.lib of the functional mode and
+# marg_<corner>_shift.lib of scan shift. The flow's own SDC leaves the scan
+# enable free and is not for a parent.
+constraints=${MARG_VIEWS_CONSTRAINTS:-$root/constraints}
+modes="func shift"
 # ASAP7 has one set of extraction rules, so both corners read the flow's
 # single SPEF. An empty MARG_VIEWS_SPEF estimates parasitics from placement,
 # for trials on a database that is not routed yet.
@@ -31,7 +34,7 @@ for view in $selected; do
     gds) need "$results/6_final.gds" ;;
     netlist) need "$results/6_final.v" ;;
     spef) need "$results/6_final.spef" ;;
-    lib) need "$odb" "$sdc"; [ -z "$spef" ] || need "$spef" ;;
+    lib) need "$odb" "$constraints/func.sdc" "$constraints/shift.sdc"; [ -z "$spef" ] || need "$spef" ;;
     lef) need "$odb" ;;
     *) echo "views: unknown view $view" >&2; exit 2 ;;
   esac
@@ -46,25 +49,37 @@ for view in $selected; do
     spef) cp "$results/6_final.spef" "$views/marg.spef" ;;
 
     lib)
-      for corner in slow fast; do
-        key=${corner^^}_LIB_FILES
-        libs=$(make --no-print-directory -s -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" \
-          WORK_HOME="$root/build/flow" FLOW_VARIANT=base "print-$key" | sed -n "s/^$key: //p")
-        [ -n "$libs" ] || fail "no $corner corner libraries"
-        log=$views/logs/lib_$corner.log
-        MARG_ROOT=$root PLATFORM_DIR=$FLOW_HOME/platforms/asap7 MARG_VIEWS_CORNER=$corner MARG_VIEWS_LIBS=$libs \
-          MARG_VIEWS_ODB=$odb MARG_VIEWS_SDC=$sdc MARG_VIEWS_SPEF=$spef MARG_VIEWS_OUT=$views MARG_VIEWS_WORK=$views/logs \
-          openroad -no_init -threads 4 -exit "$root/flow/views.tcl" > "$log" 2>&1 ||
-          fail "the $corner Liberty view failed, see $log"
-        grep '^views:' "$log"
-        die=$(sed -n 's/^views: die \([0-9.]*\) \([0-9.]*\)$/\1 \2/p' "$log")
-        [ -n "$die" ] || fail "no die size in $log"
-        # shellcheck disable=SC2086
-        "$root/flow/views_lib.py" finish "$views/logs/marg_${corner}_raw.lib" "$views/marg_$corner.lib" --die $die ||
-          fail "the $corner Liberty view could not be finished"
+      for mode in $modes; do
+        suffix=${mode/#func/}
+        suffix=${suffix:+_$suffix}
+        for corner in slow fast; do
+          key=${corner^^}_LIB_FILES
+          libs=$(make --no-print-directory -s -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" \
+            WORK_HOME="$root/build/flow" FLOW_VARIANT=base "print-$key" | sed -n "s/^$key: //p")
+          [ -n "$libs" ] || fail "no $corner corner libraries"
+          name=marg_$corner$suffix
+          log=$views/logs/lib_$corner$suffix.log
+          raw=$views/logs/${name}_raw.lib
+          rm -f "$raw" "$views/$name.lib"
+          free=0
+          [ "$mode" = shift ] && free=1
+          MARG_ROOT=$root PLATFORM_DIR=$FLOW_HOME/platforms/asap7 MARG_VIEWS_NAME=$name MARG_VIEWS_LIBS=$libs \
+            MARG_VIEWS_FREE_SCAN_EN=$free \
+            MARG_VIEWS_ODB=$odb MARG_VIEWS_SDC=$constraints/$mode.sdc MARG_VIEWS_SPEF=$spef MARG_VIEWS_OUT=$views \
+            MARG_VIEWS_WORK=$views/logs \
+            openroad -no_init -threads 4 -exit "$root/flow/views.tcl" > "$log" 2>&1 ||
+            fail "the $corner $mode Liberty view failed, see $log"
+          grep '^views:' "$log"
+          die=$(sed -n 's/^views: die \([0-9.]*\) \([0-9.]*\)$/\1 \2/p' "$log")
+          [ -n "$die" ] || fail "no die size in $log"
+          # shellcheck disable=SC2086
+          grep -qxF "views: wrote $raw" "$log" || fail "the $corner $mode session did not write $raw, see $log"
+          "$root/flow/views_lib.py" finish "$raw" "$views/$name.lib" --die $die ||
+            fail "the $corner $mode Liberty view could not be finished"
+        done
+        # the constraints as the slow view read them, without drivers
+        cp "$views/logs/marg_slow${suffix}_read.sdc" "$views/marg_$mode.sdc"
       done
-      # the constraints as the slow view read them, without drivers
-      cp "$views/logs/marg_slow_read.sdc" "$views/marg_func.sdc"
       ;;
 
     lef)
@@ -81,9 +96,15 @@ done
 # the Liberty views against each other and against the abstract
 case " $selected " in
   *" lib "*|*" lef "*)
-    need "$views/marg_slow.lib" "$views/marg_fast.lib" "$views/marg.lef"
-    "$root/flow/views_lib.py" check --slow "$views/marg_slow.lib" --fast "$views/marg_fast.lib" --lef "$views/marg.lef" ||
-      fail "the Liberty views do not match each other or the abstract"
+    # ports that must have timing arcs: the streams in the functional
+    # views, every scan input and output in the shift views
+    for suffix in "" _shift; do
+      if [ -z "$suffix" ]; then timed=(s_axis_ m_axis_); else timed=('scan_in[' 'scan_out['); fi
+      need "$views/marg_slow$suffix.lib" "$views/marg_fast$suffix.lib" "$views/marg.lef"
+      "$root/flow/views_lib.py" check --slow "$views/marg_slow$suffix.lib" --fast "$views/marg_fast$suffix.lib" \
+        --lef "$views/marg.lef" "${timed[@]/#/--arcs-on=}" ||
+        fail "the Liberty views${suffix:+ of shift} do not match each other or the abstract"
+    done
     ;;
 esac
 ls -l "$views"

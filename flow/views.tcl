@@ -1,9 +1,11 @@
-# Liberty timing model of marg at one corner, run by flow/views.sh
+# Liberty timing model of marg at one corner in one mode, run by flow/views.sh
 
-set corner $::env(MARG_VIEWS_CORNER)
-set out $::env(MARG_VIEWS_OUT)
-set work $::env(MARG_VIEWS_WORK)
-file mkdir $out $work
+# The SDC is sourced into this interpreter and sets variables of its own,
+# so the view's name and folders live in a namespace.
+namespace eval ::marg_views {}
+set ::marg_views::name $::env(MARG_VIEWS_NAME)
+set ::marg_views::work $::env(MARG_VIEWS_WORK)
+file mkdir $::env(MARG_VIEWS_OUT) $::marg_views::work
 
 # One corner a session: with several corners loaded, write_timing_model gave
 # the fast view the slow corner's clock-to-output.
@@ -18,7 +20,7 @@ read_db $::env(MARG_VIEWS_ODB)
 # parent times its own driver anyway, so every set_driving_cell is left out of
 # a copy of the SDC before it is read.
 set input [open $::env(MARG_VIEWS_SDC)]
-set stripped_sdc $work/marg_${corner}_nodrive.sdc
+set stripped_sdc $::marg_views::work/${::marg_views::name}_nodrive.sdc
 set stripped [open $stripped_sdc w]
 set command ""
 set dropped 0
@@ -47,13 +49,23 @@ read_sdc $stripped_sdc
 
 # A sourced file could still set a driver, so the constraints as read are
 # written back and searched.
-set read_sdc_file $work/marg_${corner}_read.sdc
+set read_sdc_file $::marg_views::work/${::marg_views::name}_read.sdc
 write_sdc -no_timestamp $read_sdc_file
 set written [open $read_sdc_file]
 set text [read $written]
 close $written
 if {[regexp -line {^\s*set_driving_cell.*$} $text driver]} {
   error "views: a driving cell is still set after reading the SDC: $driver"
+}
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, as scan shift holds scan_en, so every flop behind a gate would
+# lose its clock and its scan paths. For the shift view the scan enable is
+# left free: the view then holds shift and capture paths, at the shift
+# mode's clocks. The constraints written above keep the case analysis.
+if {[info exists ::env(MARG_VIEWS_FREE_SCAN_EN)] && $::env(MARG_VIEWS_FREE_SCAN_EN)} {
+  unset_case_analysis [get_ports scan_en]
+  puts "views: case analysis taken off scan_en"
 }
 
 # parasitics
@@ -75,9 +87,9 @@ set_clock_latency -source 0 [all_clocks]
 
 # The writer's file is finished by flow/views_lib.py, which gives the cell
 # the die's area and the supply pins.
-set lib_file $work/marg_${corner}_raw.lib
+set lib_file $::marg_views::work/${::marg_views::name}_raw.lib
 file delete $lib_file
-write_timing_model -library_name marg_$corner $lib_file
+write_timing_model -library_name $::marg_views::name $lib_file
 if {![file exists $lib_file] || [file size $lib_file] == 0} {
   error "views: write_timing_model left no $lib_file"
 }

@@ -12,7 +12,8 @@ check: reads the slow and the fast view and the abstract LEF, and fails
   when a view does not parse as Liberty (a simple attribute without its
   semicolon included), when the cell's area is not the LEF's footprint,
   when the two views or the LEF have different pins or directions, when
-  the views have different timing arcs, when the fast view's nominal
+  the views have different timing arcs, when a pin named by --arcs-on
+  has no arc, when the fast view's nominal
   voltage is not above the slow view's, or when any delay or transition
   value of the fast view is not below the same value of the slow view.
   The last is the sign that the fast view got the slow corner's delays,
@@ -20,7 +21,7 @@ check: reads the slow and the fast view and the abstract LEF, and fails
 
 Usage:
   views_lib.py finish RAW_LIB OUT_LIB --die WIDTH HEIGHT
-  views_lib.py check --slow SLOW_LIB --fast FAST_LIB --lef LEF [--macro marg]
+  views_lib.py check --slow SLOW_LIB --fast FAST_LIB --lef LEF [--macro marg] [--arcs-on PREFIX ...]
 """
 import argparse
 import re
@@ -222,7 +223,7 @@ def lef_pins(path, macro):
     return size, pins
 
 
-def check(slow_path, fast_path, lef_path, macro):
+def check(slow_path, fast_path, lef_path, macro, arcs_on=()):
     faults = []
     size, lef = lef_pins(lef_path, macro)
     footprint = size[0] * size[1]
@@ -260,6 +261,15 @@ def check(slow_path, fast_path, lef_path, macro):
             faults.append(f"{path}: pins differ from the abstract's: {len(only_lib)} only here "
                           f"{only_lib[:3]}, {len(only_lef)} only in the LEF {only_lef[:3]}, "
                           f"{len(differ)} with another direction {differ[:3]}")
+        timed = {key[0] for key in arcs}
+        for prefix in arcs_on:
+            wanted = sorted(name for name in pins if name.startswith(prefix))
+            bare = [name for name in wanted if name not in timed]
+            if not wanted:
+                faults.append(f"{path}: no pin starts with {prefix}")
+            elif bare:
+                faults.append(f"{path}: {len(bare)} of {len(wanted)} pins {prefix}* have no timing arc, "
+                              f"first {bare[0]}")
         views[corner] = (voltage, arcs)
         print(f"{path}: {len(pins)} pins, {len(arcs)} arcs, area {area:.3f} um2, {voltage} V")
     if len(views) != 2:
@@ -350,6 +360,8 @@ def main():
     checking.add_argument("--fast", required=True)
     checking.add_argument("--lef", required=True)
     checking.add_argument("--macro", default="marg")
+    checking.add_argument("--arcs-on", action="append", default=[], metavar="PREFIX",
+                          help="every pin whose name starts with PREFIX must have a timing arc in both views")
     arguments = parser.parse_args()
 
     if arguments.command == "finish":
@@ -360,7 +372,7 @@ def main():
             return 1
         return 0
     try:
-        faults = check(arguments.slow, arguments.fast, arguments.lef, arguments.macro)
+        faults = check(arguments.slow, arguments.fast, arguments.lef, arguments.macro, arguments.arcs_on)
     except (OSError, LibertyError) as error:
         faults = [str(error)]
     for fault in faults:

@@ -1,5 +1,5 @@
-Flow 17 hand-off views: Liberty views finished and checked
-==========================================================
+Flow 17 hand-off views: Liberty views finished, checked, and of both modes
+=========================================================================
 
 Purpose
 -------
@@ -11,7 +11,8 @@ faults for a parent: the cell's area was the sum of the instances' areas
 semicolon, and the views had no supply pins. Nothing checked that the
 fast view holds the fast corner's delays; a fast view written with the
 slow corner's delays would hide hold misses in the parent. Each corner's
-view was already written in an OpenROAD session of its own.
+view was already written in an OpenROAD session of its own. There were
+views of the functional mode only, so a parent could not time scan.
 
 What changed
 ------------
@@ -32,12 +33,44 @@ swapped, a pin missing from the abstract, and a wrong footprint, as well as
 ``flow/views_lef.py`` failing on an abstract with VDD on M8 and no M4
 obstruction.
 
+``flow/views.sh`` now writes a view of each mode at each corner:
+``marg_<corner>.lib`` from ``constraints/func.sdc`` and
+``marg_<corner>_shift.lib`` from ``constraints/shift.sdc``, each in its
+own session, and checks each mode's pair. The check requires an arc on
+every stream port in the functional views and on every scan input and
+output in the shift views (``--arcs-on``).
+
+The first shift views, written with ``scan_en`` held at 1 as the shift
+constraints hold it, failed that check::
+
+    views: FAIL build/views/marg_slow_shift.lib: 10 of 17 pins scan_in[* have no timing arc, first scan_in[0]
+    views: FAIL build/views/marg_slow_shift.lib: 10 of 17 pins scan_out[* have no timing arc, first scan_out[0]
+
+An OpenROAD session with the shift constraints showed why:
+``scan_in[0]`` reaches the ``SI`` pin of ``u_stream_in.pin_data[3]``,
+the head of chain 0, but the path is unconstrained. That flop's clock
+comes from the clock gate ``u_stream_in.u_buffer_icg.u_cell``
+(``ICGx8DC``), whose test enable is at 1. ``report_edges`` lists its
+unconditional ``CLK`` to ``GCLK`` arc as "Disabled by constant", because
+its conditional arc ``ENA+(!ENA*SE)`` is then always true, and that arc
+holds only the falling edge. So no rising edge reaches the flops behind
+a clock gate. The head of chain 5, one of the chains that had arcs, is
+clocked from an ungated leaf net (``core_clk_leafnet45``); the heads of
+the other chains were not looked at one by one.
+``scripts/clock_sta.py`` already takes the case analysis off
+``scan_en`` for the clock arrivals for the same reason. The shift views
+are now written with ``scan_en`` free, so they hold the shift and the
+capture paths at the shift mode's clocks; ``marg_shift.sdc`` keeps the
+case analysis.
+
 What was run
 ------------
 
 ``flow/views.sh lib lef`` on flow 17's ``6_final.odb`` and ``6_final.spef``
-(1 min 46 s). The GDS, netlist and SPEF views were not written again; they
-are copies of flow 17's results and did not change. Its output::
+(1 min 46 s) with the functional views alone, then ``flow/views.sh lib``
+with both modes (3 min 7 s). The GDS, netlist and SPEF views were not
+written again; they are copies of flow 17's results and did not change.
+The output of the first run::
 
     views: die 231.174 177.930
     views: /work/main/build/views/marg_slow.lib with area 41132.790 um2, supplies VDD 0.63 V and VSS
@@ -50,9 +83,25 @@ are copies of flow 17's results and did not change. Its output::
     4656 delay and transition values compared, fast over slow at most 0.664 (('apb_clk', '', 'max_clock_tree_path') cell_rise)
     views: PASS /work/main/build/views/marg_slow.lib /work/main/build/views/marg_fast.lib against /work/main/build/views/marg.lef
 
-Every delay and transition value of the fast view is at most 0.664 times
-the slow view's, so the fast view holds the fast corner's delays. Both
-finished views were also read by OpenROAD's ``read_liberty`` (the cell's
+The check's lines of the second run::
+
+    /work/main/build/views/marg_slow.lib: 384 pins, 468 arcs, area 41132.790 um2, 0.63 V
+    /work/main/build/views/marg_fast.lib: 384 pins, 468 arcs, area 41132.790 um2, 0.77 V
+    4656 delay and transition values compared, fast over slow at most 0.664 (('apb_clk', '', 'max_clock_tree_path') cell_rise)
+    views: PASS /work/main/build/views/marg_slow.lib /work/main/build/views/marg_fast.lib against /work/main/build/views/marg.lef
+    views: case analysis taken off scan_en
+    /work/main/build/views/marg_slow_shift.lib: 384 pins, 540 arcs, area 41132.790 um2, 0.63 V
+    /work/main/build/views/marg_fast_shift.lib: 384 pins, 540 arcs, area 41132.790 um2, 0.77 V
+    5608 delay and transition values compared, fast over slow at most 0.786 (('scan_out[7]', 'scan_en', 'combinational') cell_rise)
+    views: PASS /work/main/build/views/marg_slow_shift.lib /work/main/build/views/marg_fast_shift.lib against /work/main/build/views/marg.lef
+
+In every view pair, each delay and transition value of the fast view is
+below the slow view's (at most 0.664 and 0.786 times), so the fast views
+hold the fast corner's delays. In the slow shift view the scan inputs of
+the core_clk chains need 112 to 215 ps of hold after the clock edge at the
+port, since the block's clock insertion delay (0.32 ns at SS, sign-off 15)
+is not in the view's clock arcs. The two
+finished functional views were also read by OpenROAD's ``read_liberty`` (the cell's
 area read as 41,132.79 um2 in each) and by Yosys's ``read_liberty -lib``,
 without an error or a warning. These reads were made by hand and are not
 part of ``flow/views.sh``.
@@ -61,5 +110,10 @@ Not done
 --------
 
 No parent design read the views, so no timing at the parent level was
-run. The views are of the functional mode alone (the scan ports have no
-arcs), and no power or leakage data is in them.
+run. The shift views were not read by another tool than the check. No
+power or leakage data is in the views.
+
+Sign-off's constrained check reports no unconstrained endpoint in shift
+mode on flow 17 (sign-off 15). The finding above is about an OpenROAD
+session of the project's own; how sign-off's timer treats these clock
+gates was not examined.

@@ -30,6 +30,7 @@ good:
 	$(LIB) finish $(CASES)/slow_raw.lib $(BUILD)/slow.lib --die 7 4.5
 	$(LIB) finish $(CASES)/fast_raw.lib $(BUILD)/fast.lib --die 7 4.5
 	$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef
+	$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef --arcs-on=q --arcs-on='d[1]'
 	$(LEF) $(CASES)/good.lef
 
 bad: good
@@ -40,5 +41,6 @@ bad: good
 	$(call expect_failure,pins,$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/bad.lef,pins differ from the abstract's: 1 only here)
 	$(LIB) finish $(CASES)/slow_raw.lib $(BUILD)/slow_7x5.lib --die 7 5
 	$(call expect_failure,footprint,$(LIB) check --slow $(BUILD)/slow_7x5.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef,cell area 35.000 um2$(,) the abstract's footprint is 7.0 x 4.5)
+	$(call expect_failure,no-arc,$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef --arcs-on=d[,have no timing arc$(,) first d)
 	$(call expect_failure,lef-supply,$(LEF) $(CASES)/bad.lef,PIN VDD has shapes on \['M8'\])
 	$(call expect_failure,lef-obstruction,$(LEF) $(CASES)/bad.lef,does not cover the 7.0 x 4.5 outline on M4)

@@ -110,9 +110,9 @@ unit-mutants` (also part of `make ci`), `make drc-windows` (sign-off's drc
 group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
 minutes each, and the windows that they cover together), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
-scripts*), `make views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC into
-`build/views`; the Liberty views get the die's area and supply pins and are
-checked against each other and the LEF, *Alshain-MARG integration notes*,
+scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
+SDC a mode into `build/views`; the Liberty views get the die's area and
+supply pins and are checked against each other and the LEF, *Alshain-MARG integration notes*,
 section "Hand-off views") and `make signoff` (all of it from a clean checkout, which
 takes hours and stays out of CI).
 
@@ -133,9 +133,9 @@ Closed:
   with a trim after the tree, the HB row mirrored so that each macro's gate
   stands at its clock pin, a clean detailed route, an ECO stage on the
   extracted view, fill and GDS (flows 12 to 15 and 17), and the hand-off
-  views (`make views`), whose Liberty views carry the die's area and the
-  supply pins and are checked against each other and the LEF (flow 17's
-  written again, `runs/flow_17_views.rst`).
+  views (`make views`): Liberty of both modes at both corners, with the
+  die's area and the supply pins, checked against each other and the LEF
+  (flow 17's written again, `runs/flow_17_views.rst`).
 - `make signoff` from a clean checkout: flow 17, 2 h 31 min to the end of
   the views on eight cores, and flow 15 before the RTL change, which gave
   the layout of flow 14 again.
