@@ -116,4 +116,11 @@ power or leakage data is in the views.
 Sign-off's constrained check reports no unconstrained endpoint in shift
 mode on flow 17 (sign-off 15). The finding above is about an OpenROAD
 session of the project's own; how sign-off's timer treats these clock
-gates was not examined.
+gates was not examined. In the same kind of session with the functional
+constraints, where the gates' test enable is 0 and their rising arc is
+enabled, the scan link from ``u_stream_in.pin_data[3]`` to the ``SI`` pin
+of ``u_stream_in.pin_last``, both behind the gate above, has a hold check
+(the session read no parasitics, so its slack is not quoted). Sign-off
+15's worst functional hold endpoint is an ``SI`` pin too
+(``u_update.u_vec_fifo.slots[0][25]``). Only these two links were looked
+at.
