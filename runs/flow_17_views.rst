@@ -5,8 +5,8 @@ Purpose
 -------
 
 The Liberty views that ``make views`` wrote from flow 17 came straight
-from OpenROAD's ``write_timing_model``. Read again, they showed three
-faults for a parent: the cell's area was the sum of the instances' areas
+from OpenROAD's ``write_timing_model``. They had three faults for a
+parent: the cell's area was the sum of the instances' areas
 (20,601.662 um2) and not the block's footprint, that area line had no
 semicolon, and the views had no supply pins. Nothing checked that the
 fast view holds the fast corner's delays; a fast view written with the
@@ -99,19 +99,18 @@ In every view pair, each delay and transition value of the fast view is
 below the slow view's (at most 0.664 and 0.786 times), so the fast views
 hold the fast corner's delays. In the slow shift view the scan inputs of
 the core_clk chains need 112 to 215 ps of hold after the clock edge at the
-port, since the block's clock insertion delay (0.32 ns at SS, sign-off 15)
-is not in the view's clock arcs. The two
-finished functional views were also read by OpenROAD's ``read_liberty`` (the cell's
-area read as 41,132.79 um2 in each) and by Yosys's ``read_liberty -lib``,
-without an error or a warning. These reads were made by hand and are not
-part of ``flow/views.sh``.
+port, because the data reach the first flop sooner than the block's clock
+tree delivers the edge there (0.32 ns mean insertion at SS, sign-off 15).
+All four finished views were also read by OpenROAD's ``read_liberty``
+(the cell's area read as 41,132.79 um2 in each) and by Yosys's
+``read_liberty -lib``, without an error or a warning. These reads were
+made by hand and are not part of ``flow/views.sh``.
 
 Not done
 --------
 
 No parent design read the views, so no timing at the parent level was
-run. The shift views were not read by another tool than the check. No
-power or leakage data is in the views.
+run. No power or leakage data is in the views.
 
 Sign-off's constrained check reports no unconstrained endpoint in shift
 mode on flow 17 (sign-off 15). The finding above is about an OpenROAD
