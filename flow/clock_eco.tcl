@@ -241,12 +241,19 @@ namespace eval clock_eco {
     return $groups
   }
 
+  # {buffer trim_net input net} of each trim buffer that trim_early placed
+  variable trim_edits {}
+
   # A delay buffer ahead of each leaf driver whose first sink is more than
   # the window ahead of the latest core_clk sink, so long as its own latest
-  # sink stays no later than that.
+  # sink stays no later than that. Each is chosen from the arrivals before
+  # any edit; the caller keeps them only if the spread estimated after all
+  # of them is smaller (eco.tcl), and otherwise removes them (remove_trims).
   proc trim_early {block} {
     variable window
     variable trim_cells
+    variable trim_edits
+    set trim_edits {}
     set late [lindex [sink_spread $block] 1]
     set count 0
     foreach group [leaf_groups $block] {
@@ -280,9 +287,26 @@ namespace eval clock_eco {
       $input connect $trim_net
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
+      lappend trim_edits [list $buffer $trim_net $input $net]
       puts [format "clock eco: trim: %s %.1f ps early (%.1f to spare): %s" [$inst getName] $need $room $chosen]
     }
     puts "clock eco: $count trim buffers"
     return $count
+  }
+
+  # Take out every trim buffer of the last trim_early: each leaf driver's
+  # input goes back on the net that fed its buffer, and the buffers and
+  # their nets are deleted, so the block's connections are as before.
+  proc remove_trims {} {
+    variable trim_edits
+    foreach edit $trim_edits {
+      lassign $edit buffer trim_net input net
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $trim_net
+    }
+    puts "clock eco: [llength $trim_edits] trim buffers removed"
+    set trim_edits {}
   }
 }

@@ -3,7 +3,8 @@
 #      gets a copy halfway to them, fed from its own input net;
 #   2. clock trim, only when no buffer was split (its arrivals are then
 #      extracted ones): a leaf driver whose sinks come well ahead of the
-#      latest core_clk sink gets a delay buffer ahead of its input;
+#      latest core_clk sink gets a delay buffer ahead of its input, and
+#      the trim stays only if the estimated spread after it is smaller;
 #   3. data repair: buffers on bare ports, then slew, setup and hold repair.
 # Only the new and resized cells are legalised, and only the nets that they
 # touch are routed again.
@@ -217,6 +218,32 @@ if {[lindex $spread 1] - [lindex $spread 0] > $clock_eco::window} {
   set splits [clock_eco::split_tails $block]
   if {$splits == 0} {
     set trims [clock_eco::trim_early $block]
+    # Each trim is chosen alone, but a trim buffer changes the load of the
+    # net that it shares with the other loads of its leaf driver, which can
+    # then come earlier (flow 17's trim trial: 74.4 ps became 76.2). The
+    # trims stay only if the spread estimated after all of them is at least
+    # 0.5 ps below the extracted one; otherwise they are taken out and the
+    # parasitics read again, so the block is as it was before them.
+    if {$trims > 0} {
+      lassign [clock_eco::sink_spread $block] early late
+      set estimate [expr {$late - $early}]
+      set extracted [expr {[lindex $spread 1] - [lindex $spread 0]}]
+      if {$estimate > $extracted - 0.5} {
+        puts [format "eco: clock trim estimated at %.1f ps against %.1f ps before it: trim taken out" \
+          $estimate $extracted]
+        clock_eco::remove_trims
+        set trims 0
+        read_spef $spef
+        lassign [clock_eco::sink_spread $block] early late
+        if {abs(($late - $early) - $extracted) > 0.05} {
+          error [format "eco: after the trim was taken out the spread is %.1f ps, not %.1f ps" \
+            [expr {$late - $early}] $extracted]
+        }
+      } else {
+        puts [format "eco: clock trim estimated at %.1f ps against %.1f ps before it: kept" \
+          $estimate $extracted]
+      }
+    }
   } else {
     puts "eco: clock trim left for a later ECO, since the split nets have no extracted parasitics yet"
   }
