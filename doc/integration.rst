@@ -270,7 +270,10 @@ Every view of today's build comes from the layout of flow 17, which
 ``make signoff`` built from a clean checkout of commit ba273ef and which
 passed the whole sign-off (sign-offs 14 to 16). The Liberty views and the
 LEF were written again from that layout with the finishing step above
-(``runs/flow_17_views.rst``).
+(``runs/flow_17_views.rst``). Flow 18, ``make signoff`` on a clean checkout
+of commit 31ff5e8 on a replaced machine, built the same layout and wrote
+every view again, and the checks of its Liberty views against each other
+and the LEF passed (``runs/flow_18_new_machine.rst``).
 
 The scan ports have no arcs in the functional views, since that mode holds
 ``test_mode`` and ``scan_en`` at 0; a parent that times scan uses the shift

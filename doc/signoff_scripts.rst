@@ -277,7 +277,9 @@ Status
 ------
 
 All nine checks of ``make own-signoff`` passed on flow 17's routed
-database, in the ``make signoff`` run of that flow (commit ba273ef):
+database, in the ``make signoff`` run of that flow (commit ba273ef), and
+again with the same figures on flow 18 (commit 31ff5e8, on a replaced
+machine):
 
 .. list-table::
    :header-rows: 1

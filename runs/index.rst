@@ -181,6 +181,15 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router and the kit's deck)
      - 10,735
+   * - :doc:`flow_18_new_machine`
+     - the same as flow 17
+     - flow 17's layout again by ``make signoff`` on a replaced machine
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (router and the kit's deck)
+     - 10,735
 
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
@@ -193,7 +202,9 @@ records. Sign-off 09 wrote
 samples of flow 15. Sign-offs 14 to 16 (flow 17, SIGNOFF PASS) are described
 in the flow 17 record: sign-off 14 ran inside ``make signoff``, sign-off 15
 wrote ``runs/signoff.csv`` again with flow 17's figures, and sign-off 16
-applied the release bars. The drc group alone on the samples of seeds 2 to
+applied the release bars. Sign-off 17 (flow 18, SIGNOFF PASS) ran inside
+``make signoff`` on a replaced machine and is described in the flow 18
+record. The drc group alone on the samples of seeds 2 to
 60 of flow 17 is also in the flow 17 record, :doc:`flow_17_trim_trial`
 is a trial of the ECO stage's clock trim on flow 17's ECO database, and
 :doc:`flow_17_views` writes flow 17's Liberty views and LEF again with the

@@ -1,0 +1,116 @@
+Flow 18: the signed layout rebuilt on a replaced machine
+========================================================
+
+The machine that had built flows 01 to 17 was replaced, and nothing of its
+build folders was left. Flow 18 is ``make signoff`` on the new machine,
+from a checkout of commit 31ff5e8 with an empty build folder, pinned to
+eight cores (``taskset -c 0-7``) at the flow's eight threads. Since flow
+17 (commit ba273ef), the commits changed the hand-off views, the records
+and the ECO stage's clock trim (which ``make signoff`` does not reach,
+below), and no RTL, constraint or other flow file. The run shows that the
+committed files alone give the signed layout again on another machine.
+
+The machine
+-----------
+
+Debian 13, 15 cores of an AMD EPYC, 47 GB, OpenROAD 26Q2, Yosys 0.69 and
+sign-off 1.6d, as the machine's description gives them. A CI run
+(``.ci/run`` with an empty HOME, on a fresh clone of commit 31ff5e8) ran on
+seven other cores during the flow's first half hour and passed.
+
+The rebuild
+-----------
+
+Started at 07:15, these are the stages' end times::
+
+    synth 07:17   floorplan 07:19   place 07:28   cts 07:32
+    route 08:33   eco 08:59   final 09:02   sign-off, own scripts, views 09:29
+
+So ``make signoff`` took 2 h 14 min to the end of the views, against
+2 h 31 min for flow 17. An earlier attempt of the same run on this machine,
+with CI running alongside, had needed 2 h 27 min to the end of the route
+and was cut off by a restart during its ECO; its ECO log up to that point
+was the same as below.
+
+Global routing ended with no overflow after 13 extra iterations, as in
+flow 17, and the detailed route ended with no violation. The ECO started
+from the same figures as flow 17, line for line, and made the same edits.
+Its route of the changed nets alone finished clean, with no DRT-1231::
+
+    eco: before slow setup 0.19 ps hold 13.39 ps
+    eco: before fast setup 256.86 ps hold -2.13 ps
+    eco: before max slew violations 79
+    eco: before core_clk sinks from 293.5 ps (...u_cell_leaf25/CLK) to 414.0 ps (u_gr.u_mem/wclk) at the slow corner: 120.5 ps
+    clock eco: split: clkbuf_leaf_15_core_clk, 30.2 ps to its farthest load: 2 of 5 loads to clock_split_1
+    clock eco: split: clkbuf_leaf_34_core_clk, 46.7 ps to its farthest load: 2 of 4 loads to clock_split_2
+    eco: clock trim left for a later ECO, since the split nets have no extracted parasitics yet
+    eco: after the clock edits, estimated: core_clk sinks from 293.5 ps (...) to 366.7 ps (u_hb3.u_mem/clk): 73.2 ps
+    eco: 5 ports without a buffer
+    eco: eco: 34 new, resized or moved cells, 68 nets with new pins
+    eco: eco: incremental detailed route clean
+
+The clock trim, changed in commit 31ff5e8, runs only when no tree buffer
+is copied, so this ECO did not reach it (the fourth-last line above); its
+trial is in ``runs/flow_17_trim_trial.rst``.
+
+The picture of flow 18's GDS (``flow/gds_picture.py`` at 900 pixels) is
+byte for byte the same file as ``flow_17_routed.png``, so it is not
+committed again. The GDS's sha256 is 4b5f49343fc9...; flow 17's was not
+recorded, so the two GDS files were not compared directly.
+
+Sign-off 17
+-----------
+
+Sign-off 17 is the run inside ``make signoff``, on flow 18::
+
+    PASS  slack        33 of 33 items passed, 222 s
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 963 s
+    PASS  rtl          6 of 6 items passed, 977 s
+    PASS  mutants      2 of 2 items passed, 1049 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS marg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv``, which
+sign-off 15 wrote from flow 17, and each of its 17 figures is the same in
+flow 18's report to the digits written there: setup +22.4 ps at SS, hold
++3.2 ps at FF, 57.669 mW, cell area 10,735.3 um2, 76,048 synthesized cells,
+559,470 um of wire, 43,771 timed endpoints. The placed cells (76,828) are
+flow 17's as well. As in sign-off 14, the default mutant draw gave 27 of
+30 and 18 of 20 (survivors 5, 12 and 28 of all modules, 98 and 103 of
+control, 28 being the equivalent one), and the rtl check's
+``points.txt`` is empty, so no compare point rested on random cycles. The drc group ran on
+its default sample of 87 of the 432 windows; no other drc sample was run
+on flow 18.
+
+All nine own scripts passed with flow 17's figures::
+
+    clock_skew: core_clk func slow: skew 74.4 ps, insertion 294.7 to 369.1 ps
+    clock_skew: core_clk func fast: skew 56.1 ps, insertion 185.0 to 241.1 ps
+    clock_skew: core_clk shift slow: skew 71.4 ps, insertion 294.7 to 366.1 ps
+    ir_maps: VDD worst drop 0.624% at 1.0 times power, 0.780% at 1.25 times, limit 2.4% at 1.0 times
+    ir_maps: VSS worst bounce 0.746% at 1.0 times power, 0.933% at 1.25 times, limit 2.4% at 1.0 times
+    ir_clock_cells: VDD worst drop at a clock cell 0.623% at 1.0 times power, 0.779% at 1.25 times, limit 1.6% at 1.0 times
+    ir_clock_cells: VSS worst bounce at a clock cell 0.692% at 1.0 times power, 0.865% at 1.25 times, limit 1.6% at 1.0 times
+    slvt_share: 4.06% of 76828 standard cells
+    utilization: 53.09%
+    xcheck: 0 of 1799 core_clk samples with an unknown control output (RTL and final netlist)
+    scan_flush: 10442 flops in 17 chains, PASS
+
+The drop maps at 1.25 times are byte for byte ``flow_17_ir_vdd.png`` and
+``flow_17_ir_vss.png``, and the hot-spot list is the same as
+``flow_17_ir_hot_spots.txt`` but for that file's first line, which names
+its run. The clock-slew script found no ``set_max_transition
+-clock_path`` in either mode's SDC, so it had no limit to check, as
+before. ``make views`` wrote the four Liberty views, the LEF, the netlist,
+the SPEF and both SDC files, and its checks of the Liberty views against
+each other and the LEF passed.
+
+What was not checked
+--------------------
+
+The drc group ran on flow 18 only with its default sample; the samples of
+seeds 2 to 60 ran on flow 17's GDS. The 84 windows that none of those
+samples held were not run by the deck on either flow.
+
+.. image:: flow_17_routed.png

@@ -17,8 +17,12 @@ did all nine own scripts. Sign-off 15 judged the same layout and recorded
 `runs/signoff.csv`, and with the release bars (`signoff run --release`,
 sign-off 16) it passed as well. Setup and hold are met at every corner in
 both modes, skew is 74.4 ps against 80 ps, and the rtl check now proves
-every compare point. What sign-off itself left unchecked is listed under
-Status.
+every compare point. Flow 18 is the same `make signoff` on a replaced
+machine, on a clean checkout of commit 31ff5e8: it built the same layout
+(the same picture, byte for byte, and the same figures), and its own
+sign-off (sign-off 17) gave SIGNOFF PASS with 29 checks passed and all
+nine own scripts passing (`runs/flow_18_new_machine.rst`). What sign-off
+itself left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
@@ -46,7 +50,12 @@ The outline did not change.
 ## Targets against measured results
 
 Layout figures come from flow 17 and sign-off 15 on it, described in
-`runs/flow_17_crow_last.rst`. Earlier layouts are listed in `runs/index.rst`.
+`runs/flow_17_crow_last.rst`. Flow 18 and sign-off 17 on it, at commit
+31ff5e8 on a replaced machine, gave again, to the digits shown, every
+figure below that is credited to sign-off 14 or 15 or to an own script on
+flow 17 (`runs/flow_18_new_machine.rst`); the seeded mutant and drc draws
+and `make bench-lanes2` were not run on flow 18. Earlier layouts are listed in
+`runs/index.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -136,11 +145,12 @@ Closed:
   views (`make views`): Liberty of both modes at both corners, with the
   die's area and the supply pins, checked against each other and the LEF
   (flow 17's written again, `runs/flow_17_views.rst`).
-- `make signoff` from a clean checkout: flow 17, 2 h 31 min to the end of
-  the views on eight cores, and flow 15 before the RTL change, which gave
-  the layout of flow 14 again.
+- `make signoff` from a clean checkout: flow 18 on a replaced machine, 2 h
+  14 min to the end of the views on eight cores, which gave flow 17's
+  layout and figures again; flow 17, 2 h 31 min; and flow 15 before the
+  RTL change, which gave the layout of flow 14 again.
 - SIGNOFF PASS on flow 17 (sign-offs 14 and 15, and sign-off 16 with the
-  release bars), and before the RTL change on flows 14 and 15 (sign-offs 09
+  release bars) and on flow 18 (sign-off 17), and before the RTL change on flows 14 and 15 (sign-offs 09
   to 12), with every own script passing.
 - The rtl check proves the final netlist of flow 17 against the RTL at
   every compare point, with no register left to random cycles.
