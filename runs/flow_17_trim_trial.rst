@@ -73,12 +73,71 @@ each trim from the arrivals before any edit and does not look again at
 the other loads of the same net, and its estimate after the edits (77.6 ps)
 already showed the loss.
 
-Conclusion
-----------
+Conclusion of the first trial
+-----------------------------
 
-The trim works as written, and on this layout it does not help. It stays
-in the flow unchanged, since flow 17 did not use it and a change would
-make ``make signoff`` build a different layout from the signed one; the
-README lists the weakness. A trim that takes every load of a leaf net
-together, or keeps an edit only when its estimate improves, has not been
-written or tried.
+The trim works as written, and on this layout it does not help. The stage
+chose each trim alone and kept it even though its own estimate after the
+edits was worse than the extracted skew before them.
+
+The trim taken out again
+------------------------
+
+Commit 31ff5e8 changed the stage: after the trims, it estimates the spread
+over every core_clk sink, and unless that is at least 0.5 ps below the
+extracted spread before them it takes every trim out (each leaf driver's
+input back on its former net, the buffers and their nets deleted), reads
+the extracted parasitics again, and stops with an error unless the spread
+is then within 0.05 ps of the extracted one. The trim is still reached
+only when no tree buffer is copied, so ``make signoff`` does not run it:
+flow 18, the same run at this commit, copied two buffers as flow 17 did
+and built flow 17's layout again (``runs/flow_18_new_machine.rst``).
+
+The trial was run again on flow 18's ECO database in the same way (the
+flow's ECO stage of commit 31ff5e8 in a separate work folder, on eight
+threads), first as a dry run and then whole, followed by the flow's final
+stage (``do-finish`` and ``do-gds``) and ``make own-clock-skew`` on its
+result. The log of both::
+
+    eco: before core_clk sinks from 294.7 ps (u_update.g_lane\[3\].u_lane.u_icg.u_cell_leaf25/CLK) to 369.1 ps (u_hb3.u_mem/clk) at the slow corner: 74.4 ps
+    clock eco: 0 tree buffers copied
+    clock eco: trim: u_update.g_lane\[3\].u_lane.u_icg.u_cell_leaf25 4.4 ps early (47.6 to spare): BUFx12f_ASAP7_75t_L
+    clock eco: trim: u_update.g_lane\[3\].u_lane.u_icg.u_cell_leaf24 3.2 ps early (44.6 to spare): BUFx12f_ASAP7_75t_L
+    clock eco: 2 trim buffers
+    eco: clock trim estimated at 77.6 ps against 74.4 ps before it: trim taken out
+    clock eco: 2 trim buffers removed
+
+and of the whole run after it::
+
+    eco: 0 ports without a buffer
+    eco: eco: 5 new, resized or moved cells, 10 nets with new pins
+    eco: eco: incremental detailed route clean
+
+The five cells are the hold buffers of the first trial (the fast corner's
+hold slack was again +4.68 ps, under the stage's 10 ps margin); the two
+trim buffers of the first trial are gone. ``scripts/clock_skew.py`` on the
+result::
+
+    clock_skew: core_clk func slow: skew 74.4 ps, insertion 294.6 to 369.0 ps
+    clock_skew: core_clk func fast: skew 56.1 ps, insertion 185.0 to 241.1 ps
+    clock_skew: core_clk shift slow: skew 71.4 ps, insertion 294.6 to 366.0 ps
+    clock_skew: core_clk shift fast: skew 56.1 ps, insertion 185.0 to 241.1 ps
+
+So the trim no longer makes skew worse: 74.4 ps against 76.2 ps in the
+first trial.
+
+The check after the removal was seen to fail on a bad input: a copy of the
+stage whose removal only printed its line, leaving the trims in, stopped
+in the dry run on the same database with::
+
+    clock eco: 2 trim buffers removed
+    Error: eco.tcl, 250 eco: after the trim was taken out the spread is 72.8 ps, not 74.4 ps
+
+(with the trim nets left without parasitics after the SPEF was read again,
+the estimate differed from both figures above). The bad copy was a
+temporary work tree and is not committed.
+
+No sign-off, GDS check or other own script ran on the trial's layout,
+which is not a candidate. The trim still does not help on this layout; a
+trim that takes every load of a leaf net together has not been written or
+tried.

@@ -207,6 +207,8 @@ applied the release bars. Sign-off 17 (flow 18, SIGNOFF PASS) ran inside
 record. The drc group alone on the samples of seeds 2 to
 60 of flow 17 is also in the flow 17 record, :doc:`flow_17_trim_trial`
 is a trial of the ECO stage's clock trim on flow 17's ECO database, and
+again on flow 18's after commit 31ff5e8 made the stage take a trim out
+that does not help, and
 :doc:`flow_17_views` writes flow 17's Liberty views and LEF again with the
 finishing step and check of the Liberty views.
 

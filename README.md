@@ -191,11 +191,15 @@ Open:
   the changed nets finished clean in 22 minutes. The cause of DRT-1231 is
   not known, so the fallback stays.
 - The ECO stage's trim of early leaf drivers, which runs only when no tree
-  buffer was copied, did not run in flow 17. A trial of the stage on flow
-  17's ECO database (`runs/flow_17_trim_trial.rst`) ran it: it buffered two
-  of a leaf buffer's three clock-gate loads, and the third came earlier, so
-  skew went from 74.4 to 76.2 ps. The trim does not look again at the other
-  loads of a net that it edits, and it stays unchanged in the flow.
+  buffer was copied, did not run in flows 17 and 18. A trial of the stage
+  on flow 17's ECO database (`runs/flow_17_trim_trial.rst`) ran it: it
+  buffered two of a leaf buffer's three clock-gate loads, and the third
+  came earlier, so skew went from 74.4 to 76.2 ps. Since commit 31ff5e8 the
+  stage takes the trims out again when the spread that it estimates after
+  them is not smaller; the same trial on flow 18's ECO database took them
+  out and kept 74.4 ps, and the check after the removal failed on a copy
+  that left the trims in. A trim that improves skew on this layout, by
+  taking every load of a leaf net together, has not been written.
 - Survivors stay in every draw: 3 of 30 and 2 of 20 in the default draw, and
   up to 4 of 30 in the others. None of them shows at the ports in legal
   operation, so the top-level testbench cannot catch them. The unit tests'
