@@ -106,6 +106,19 @@ before. ``make views`` wrote the four Liberty views, the LEF, the netlist,
 the SPEF and both SDC files, and its checks of the Liberty views against
 each other and the LEF passed.
 
+Sign-off 18
+-----------
+
+Sign-off 18 is ``signoff run --release`` on flow 18, with the release bars,
+which allow nothing open. It ran on the checkout of commit 798268c, whose
+changes since commit 31ff5e8 are records and documents only, on eight
+cores, and took 18 minutes::
+
+    PASS  drc          3 of 3 items passed, 1002 s
+    PASS  mutants      2 of 2 items passed, 1068 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS marg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not checked
 --------------------
 

@@ -21,12 +21,14 @@ every compare point. Flow 18 is the same `make signoff` on a replaced
 machine, on a clean checkout of commit 31ff5e8: it built the same layout
 (the same picture, byte for byte, and the same figures), and its own
 sign-off (sign-off 17) gave SIGNOFF PASS with 29 checks passed and all
-nine own scripts passing (`runs/flow_18_new_machine.rst`). What sign-off
-itself left unchecked is listed under Status.
+nine own scripts passing. With the release bars on the same layout
+(sign-off 18) it passed as well (`runs/flow_18_new_machine.rst`). What
+sign-off itself left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
-The picture is the routed GDS of flow 17, on M2 to M7: the five HB banks
+The picture is the routed GDS of flow 17 (flow 18's is the same file), on
+M2 to M7: the five HB banks
 along the north edge, the keep-out in the northeast corner with the DB pair
 below it, and GR upright under HB3 and HB4. The drop maps of both rails at
 1.25 times the power-virus power are `runs/flow_17_ir_vdd.png` and
@@ -150,7 +152,8 @@ Closed:
   layout and figures again; flow 17, 2 h 31 min; and flow 15 before the
   RTL change, which gave the layout of flow 14 again.
 - SIGNOFF PASS on flow 17 (sign-offs 14 and 15, and sign-off 16 with the
-  release bars) and on flow 18 (sign-off 17), and before the RTL change on flows 14 and 15 (sign-offs 09
+  release bars) and on flow 18 (sign-off 17, and sign-off 18 with the
+  release bars), and before the RTL change on flows 14 and 15 (sign-offs 09
   to 12), with every own script passing.
 - The rtl check proves the final netlist of flow 17 against the RTL at
   every compare point, with no register left to random cycles.
