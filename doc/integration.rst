@@ -283,10 +283,11 @@ Known limitations
 -----------------
 
 * Sign-off ran the kit's DRC deck on 60 samples of 87 of the die's 432
-  windows of flow 17 (sign-off 15 and ``make drc-windows``), which together
-  cover 348 windows and found nothing beyond the stock markers. The 84
-  others lie mostly over the macros and the keep-out (70). The router's own
-  check covers the whole die and found no violation.
+  windows of flow 17 (sign-off 15 and ``make drc-windows``) and on 27 more
+  of flow 18, the same layout, which together cover 362 windows and found
+  nothing beyond the stock markers. The 70 others lie mostly over the
+  macros and the keep-out (60). The router's own check covers the whole
+  die and found no violation.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

@@ -323,4 +323,5 @@ machine):
      - pass
 
 ``drc_windows.py`` is not part of ``make own-signoff``. Its result on flow
-15 is in the record of sign-off 13, and on flow 17 in the flow 17 record.
+15 is in the record of sign-off 13, on flow 17 in the flow 17 record, and
+on flow 18 in the flow 18 record.

@@ -119,11 +119,38 @@ cores, and took 18 minutes::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS marg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+DRC samples
+-----------
+
+The drc group ran alone on flow 18's GDS for seeds 61 to 75 and 81 to 91
+(``signoff run signoff/marg.toml --only drc --seed N``, as ``make
+drc-windows`` runs it), two seeds at a time on eight and seven cores, 427
+to 638 s a seed. All 26 runs passed with no marker beyond the stock ones.
+With sign-off 17's default sample, ``scripts/drc_windows.py`` counts on
+flow 18 alone::
+
+    drc windows: 283 of 432 tiles in at least one passing sample, 149 in none (27 runs)
+    drc windows: FAIL 149 tiles were in no sample
+
+The seeds 2 to 60 of flow 17 were not run again on flow 18. Compared with
+the map of flow 17's 60 samples in ``runs/flow_17_crow_last.rst`` (a short
+Python comparison of the two lists of tiles in no sample, not committed),
+the new seeds held 14 of the 84 windows that no sample of flow 17 had
+held: (0,5), (0,13), (1,13), (2,2), (2,11), (3,13), (6,0), (9,15), (10,17),
+(11,12), (11,17), (19,15), (19,17) and (23,0), as column and row from the
+south-west corner. Counting flow 17's and flow 18's samples together
+assumes that the two GDS files are the same layout, which the byte-equal
+pictures and equal figures show but a comparison of the files did not
+(flow 17's GDS is gone). On that ground 362 of the 432 windows have been
+in a passing sample and 70 have not: 28 over the HB banks and the
+channels between them (columns 0 to 13, rows 9 to 17), 32 over the DB pair
+and the keep-out (columns 18 to 23, rows 6 to 17), 9 in the south-west
+corner (columns 0 to 3, rows 0 to 5) and one on the south edge (22,0).
+
 What was not checked
 --------------------
 
-The drc group ran on flow 18 only with its default sample; the samples of
-seeds 2 to 60 ran on flow 17's GDS. The 84 windows that none of those
-samples held were not run by the deck on either flow.
+The 70 windows above were not run by the deck on either flow. Flow 18's
+GDS was not compared with flow 17's, which was not kept.
 
 .. image:: flow_17_routed.png

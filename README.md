@@ -55,8 +55,9 @@ Layout figures come from flow 17 and sign-off 15 on it, described in
 `runs/flow_17_crow_last.rst`. Flow 18 and sign-off 17 on it, at commit
 31ff5e8 on a replaced machine, gave again, to the digits shown, every
 figure below that is credited to sign-off 14 or 15 or to an own script on
-flow 17 (`runs/flow_18_new_machine.rst`); the seeded mutant and drc draws
-and `make bench-lanes2` were not run on flow 18. Earlier layouts are listed in
+flow 17 (`runs/flow_18_new_machine.rst`); the seeded mutant draws, the
+drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
+18. Earlier layouts are listed in
 `runs/index.rst`.
 
 | Target | Limit | Measured | Run | Status |
@@ -72,7 +73,7 @@ and `make bench-lanes2` were not run on flow 18. Earlier layouts are listed in
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60, which together cover 348 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17 | met where the deck ran; 84 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 75 and 81 to 91 on flow 18, which together cover 362 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone on flow 18 | met where the deck ran; 70 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -180,10 +181,13 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of the die's windows
   (87 of 432). On flow 17 it ran on the default sample and on those of seeds
-  2 to 60 (`make drc-windows`, flow 17 record), and found nothing beyond the
-  stock markers. Together the 60 samples cover 348 of the 432 windows. The
-  84 others (70 over the macros and the keep-out, 8 along the edges and 6
-  in the logic near the south-west corner) have only the router's own
+  2 to 60 (`make drc-windows`, flow 17 record), and on flow 18 on the
+  default sample and those of seeds 61 to 75 and 81 to 91 (flow 18 record),
+  and found nothing beyond the stock markers. Together, taking the two
+  flows' GDS files as the same layout (equal pictures and figures; the
+  files themselves were not compared), the 87 samples cover 362 of the 432
+  windows. The 70 others (60 over the macros and the keep-out, 10 in the
+  south-west corner and on the south edge) have only the router's own
   check, which found no violation.
 - In flows 13 to 15 the ECO's detailed route of the changed nets alone
   stopped on two untouched flip-flops' scan-enable pins (DRT-1231, no
