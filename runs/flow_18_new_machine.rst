@@ -5,9 +5,10 @@ The machine that had built flows 01 to 17 was replaced, and nothing of its
 build folders was left. Flow 18 is ``make signoff`` on the new machine,
 from a checkout of commit 31ff5e8 with an empty build folder, pinned to
 eight cores (``taskset -c 0-7``) at the flow's eight threads. Since flow
-17 (commit ba273ef), the commits changed the hand-off views, the records
-and the ECO stage's clock trim (which ``make signoff`` does not reach,
-below), and no RTL, constraint or other flow file. The run shows that the
+17 (commit ba273ef), the commits changed the hand-off views and their
+tests, the equivalence proofs, CI's and the DRC samples' make targets, the
+records and the ECO stage's clock trim (which ``make signoff`` does not
+reach, below), and no RTL, constraint or other flow file. The run shows that the
 committed files alone give the signed layout again on another machine.
 
 The machine
@@ -27,10 +28,10 @@ Started at 07:15, these are the stages' end times::
     route 08:33   eco 08:59   final 09:02   sign-off, own scripts, views 09:29
 
 So ``make signoff`` took 2 h 14 min to the end of the views, against
-2 h 31 min for flow 17. An earlier attempt of the same run on this machine,
-with CI running alongside, had needed 2 h 27 min to the end of the route
-and was cut off by a restart during its ECO; its ECO log up to that point
-was the same as below.
+2 h 31 min for flow 17. An earlier attempt, at commit 8a5dbbf on a machine
+of the same kind with CI running alongside, took 2 h 27 min to the end of
+the route and was cut off during its ECO by a shutdown that also removed
+its build folder; its ECO log up to that point was the same as below.
 
 Global routing ended with no overflow after 13 extra iterations, as in
 flow 17, and the detailed route ended with no violation. The ECO started
