@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows help
+.PHONY: all ci ci-function model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows help
 
 all: ci
 
@@ -44,7 +44,18 @@ bench-signoff:
 -include scripts/ownchecks.mk
 -include tests/yosys_bench.mk
 
-ci: model-test unit-test unit-mutants unit-equiv views-test bench-signoff bench-random yosys-bench ci-place
+ci-function: model-test unit-test unit-mutants unit-equiv views-test bench-signoff bench-random yosys-bench
+
+# The flow through placement runs beside the other checks, since neither
+# needs the other's results, and its log follows theirs.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-place > build/ci/ci-place.log 2>&1 & place=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-function || status=1; \
+	wait $$place || { status=1; echo "ci: FAIL ci-place"; }; \
+	cat build/ci/ci-place.log; \
+	exit $$status
 
 # hand-off views of the routed block
 views: final
