@@ -97,7 +97,8 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 ## How to run
 
 The test command is `.ci/run`. It installs what the checks use and runs
-`make ci`:
+`make ci`, which runs `ci-place` beside the other parts (19 minutes on
+seven cores at commit 159cdc6, against 34 minutes one after another):
 
 | Part of `make ci` | What it checks |
 |---|---|
