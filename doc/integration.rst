@@ -287,7 +287,9 @@ Known limitations
   of flow 18, the same layout, which together cover 362 windows and found
   nothing beyond the stock markers. The 70 others lie mostly over the
   macros and the keep-out (60). The router's own check covers the whole
-  die and found no violation.
+  die and found no violation. The flow's DRC step on the whole die, with
+  the same deck, was stopped after 57 minutes, 36 of them and 23 GB on
+  one latch-up rule, and gave no result (``runs/flow_18_new_machine.rst``).
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

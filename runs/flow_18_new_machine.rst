@@ -148,10 +148,32 @@ channels between them (columns 0 to 13, rows 9 to 17), 32 over the DB pair
 and the keep-out (columns 18 to 23, rows 6 to 17), 9 in the south-west
 corner (columns 0 to 3, rows 0 to 5) and one on the south edge (22,0).
 
+The flow's deck on the whole die
+--------------------------------
+
+To reach those 70 windows, we ran the flow's own DRC step on flow 18's
+whole GDS, the command that the flow's ``make drc`` target runs::
+
+    klayout -zz -rd in_gds=.../6_final.gds -rd report_file=.../6_drc.lyrdb \
+      -r $FLOW_HOME/platforms/asap7/drc/asap7.lydrc
+
+pinned to eight cores, at the deck's own eight threads, in deep
+(hierarchical) mode as the deck sets it. It reached the first latch-up
+rule (``ACTIVE.LUP.1``) after 21 minutes. That rule
+grows the active area of every n-type transistor by 30 um and keeps what
+touches no p-type tap. Grown by 30 um, the shapes of neighbouring cells
+merge into a few very large polygons, as we read the statement (this was
+not measured). After 36 minutes on that one statement, at a little over one core, with
+memory up from 4.2 to 23 GB and still rising by about 0.5 GB a minute, we
+stopped the run. It wrote no report. Within a window of 10 um, as the drc
+group runs the deck, the same rule is small. The deck was not changed,
+and no other way to run it on the whole die was tried.
+
 What was not checked
 --------------------
 
-The 70 windows above were not run by the deck on either flow. Flow 18's
+The 70 windows above were not run by the deck on either flow, and the
+flow's deck on the whole die did not finish. Flow 18's
 GDS was not compared with flow 17's, which was not kept.
 
 .. image:: flow_17_routed.png

@@ -8,22 +8,17 @@ out. It is one flat hardened block, `marg`, in ASAP7 at 900 MHz, with five
 FP32 FMA units, eight SRAM macros and about 76,000 cells (76,048
 synthesized, 76,828 placed in flow 17).
 
-**The block is signed off: SIGNOFF PASS** (sign-off 15, 28 checks passed,
-none open, on flow 17). Flow 17 is `make signoff` run on a clean checkout of
-commit ba273ef with an empty build folder. It rebuilt the RTL, with its one
-change since the freeze, to GDS at the freeze outline, with the ECO stage's
-repairs on the extracted view. Its own sign-off (sign-off 14) passed, and so
-did all nine own scripts. Sign-off 15 judged the same layout and recorded
-`runs/signoff.csv`, and with the release bars (`signoff run --release`,
-sign-off 16) it passed as well. Setup and hold are met at every corner in
-both modes, skew is 74.4 ps against 80 ps, and the rtl check now proves
-every compare point. Flow 18 is the same `make signoff` on a replaced
-machine, on a clean checkout of commit 31ff5e8: it built the same layout
-(the same picture, byte for byte, and the same figures), and its own
-sign-off (sign-off 17) gave SIGNOFF PASS with 29 checks passed and all
-nine own scripts passing. With the release bars on the same layout
-(sign-off 18) it passed as well (`runs/flow_18_new_machine.rst`). What
-sign-off itself left unchecked is listed under Status.
+**The block is signed off: SIGNOFF PASS.** The signed layout is flow 17,
+`make signoff` on a clean checkout of commit ba273ef, which built the RTL
+with its one change since the freeze to GDS at the freeze outline, with the
+ECO stage's repairs on the extracted view. Its own sign-off (sign-off 14),
+sign-off 15 on the same layout and sign-off 16 with the release bars
+(`signoff run --release`) passed, and so did all nine own scripts. Flow 18
+is the same `make signoff` on a replaced machine, at commit 31ff5e8. It
+built the same layout (the same picture, byte for byte, and the same
+figures) and passed its own sign-off (sign-off 17) and the release bars
+(sign-off 18), as described in `runs/flow_18_new_machine.rst`. What sign-off
+left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
@@ -133,81 +128,54 @@ takes hours and stays out of CI).
 
 Closed:
 
-- Specification, interface, integration notes and design review in `doc/`.
-- Bit-exact reference model (`model/`) with 152 tests, and the bench's vectors.
-- Full-size RTL of every unit, with unit tests, frozen at commit 4bc301a with
-  one change since (commit ba273ef), and the self-checking bench (twelve
-  runs, about 8 s together) that passes on the RTL, from random register
-  contents, on the design as Yosys reads it and on the synthesized and final
-  netlists.
+- Specification, interface, integration notes and design review in `doc/`,
+  and the bit-exact reference model (`model/`, 152 tests).
+- Full-size RTL of every unit with unit tests, frozen at commit 4bc301a with
+  one change since (commit ba273ef). The self-checking bench (twelve runs,
+  about 8 s together) passes on the RTL, from random register contents, on
+  the design as Yosys reads it and on the synthesized and final netlists.
 - The flow from RTL to GDS at the freeze outline: synthesis that keeps the
   RTL's register names, scan with 16 chains on core_clk and one on apb_clk,
-  a scan enable with its own buffer tree, clock gates copied at leaf level
-  with a trim after the tree, the HB row mirrored so that each macro's gate
-  stands at its clock pin, a clean detailed route, an ECO stage on the
-  extracted view, fill and GDS (flows 12 to 15 and 17), and the hand-off
-  views (`make views`): Liberty of both modes at both corners, with the
-  die's area and the supply pins, checked against each other and the LEF
-  (flow 17's written again, `runs/flow_17_views.rst`).
-- `make signoff` from a clean checkout: flow 18 on a replaced machine, 2 h
-  14 min to the end of the views on eight cores, which gave flow 17's
-  layout and figures again; flow 17, 2 h 31 min; and flow 15 before the
-  RTL change, which gave the layout of flow 14 again.
-- SIGNOFF PASS on flow 17 (sign-offs 14 and 15, and sign-off 16 with the
-  release bars) and on flow 18 (sign-off 17, and sign-off 18 with the
-  release bars), and before the RTL change on flows 14 and 15 (sign-offs 09
-  to 12), with every own script passing.
-- The rtl check proves the final netlist of flow 17 against the RTL at
-  every compare point, with no register left to random cycles.
-- Skew over every core_clk sink (74.4 ps at SS), after the ECO stage's copy
-  of two far-loaded tree buffers (flows 12 to 15 and 17).
-- Setup, hold, slew, capacitance and port buffers at every corner in both
-  modes (flows 14, 15 and 17), after the ECO stage's extraction got the
-  vias' resistance, its repairs a margin and the flow's dont-use list.
-- GR's supply on the grid: grid, macros and LVS pass, and both rails' drop
-  and the drop at every clock cell are solved and met (flows 10 to 15 and
-  17).
+  clock gates copied at leaf level, the HB row mirrored so that each
+  macro's gate stands at its clock pin, a clean detailed route, an ECO
+  stage on the extracted view, fill and GDS, and the hand-off views (`make
+  views`), checked against each other and the LEF
+  (`runs/flow_17_views.rst`).
+- `make signoff` from a clean checkout in 2 h 14 min on eight cores (flow
+  18) and 2 h 31 min (flow 17).
+- SIGNOFF PASS on flow 17 (sign-offs 14 to 16) and flow 18 (sign-offs 17
+  and 18), and before the RTL change on flows 14 and 15 (sign-offs 09 to
+  12), with every own script passing. Setup, hold, slew, capacitance, port
+  buffers, skew, both rails' drop and the drop at every clock cell are met
+  as the table shows, and the rtl check proves every compare point.
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
-  others fails a unit test or is equivalent (*Alshain-MARG specification*,
-  section "Verification"). Both equivalent survivors are proved
-  (`make unit-equiv`), and each proof's bad input gives a counterexample.
-- A full sign-off run and every own script on flows 10 to 15 and 17
-  (sign-offs 03 to 11, 14 and 15); sign-off 15 recorded
-  `runs/signoff.csv`.
-- The unit tests' mutant targets and the equivalence proofs run in CI
-  (`make unit-mutants`, `make unit-equiv`).
+  others fails a unit test or is proved equivalent (*Alshain-MARG
+  specification*, section "Verification"; `make unit-mutants` and `make
+  unit-equiv`, both in CI).
 
 Open:
 
-- Sign-off's drc group runs the kit's deck on a sample of the die's windows
-  (87 of 432). On flow 17 it ran on the default sample and on those of seeds
-  2 to 60 (`make drc-windows`, flow 17 record), and on flow 18 on the
-  default sample and those of seeds 61 to 75 and 81 to 91 (flow 18 record),
-  and found nothing beyond the stock markers. Together, taking the two
-  flows' GDS files as the same layout (equal pictures and figures; the
-  files themselves were not compared), the 87 samples cover 362 of the 432
-  windows. The 70 others (60 over the macros and the keep-out, 10 in the
+- Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
+  432 windows. Its default sample and those of seeds 2 to 60 on flow 17 and
+  61 to 75 and 81 to 91 on flow 18 passed with nothing beyond the stock
+  markers, and together they cover 362 windows, taking the two flows' GDS
+  files as the same layout (equal pictures and figures; the files were not
+  compared). The other 70 (60 over the macros and the keep-out, 10 in the
   south-west corner and on the south edge) have only the router's own
-  check, which found no violation.
-- In flows 13 to 15 the ECO's detailed route of the changed nets alone
-  stopped on two untouched flip-flops' scan-enable pins (DRT-1231, no
-  access point), 8 and 16 um from the nearest cell that the ECO changed, so
-  the stage fell back to routing every net again (47 to 53 minutes, 32 GB).
-  Flow 16 (`runs/flow_16_eco_retry.rst`) removed the named nets' wires and
-  routed again instead, which did not converge. In flow 17 the route of
-  the changed nets finished clean in 22 minutes. The cause of DRT-1231 is
-  not known, so the fallback stays.
-- The ECO stage's trim of early leaf drivers, which runs only when no tree
-  buffer was copied, did not run in flows 17 and 18. A trial of the stage
-  on flow 17's ECO database (`runs/flow_17_trim_trial.rst`) ran it: it
-  buffered two of a leaf buffer's three clock-gate loads, and the third
-  came earlier, so skew went from 74.4 to 76.2 ps. Since commit 31ff5e8 the
-  stage takes the trims out again when the spread that it estimates after
-  them is not smaller; the same trial on flow 18's ECO database took them
-  out and kept 74.4 ps, and the check after the removal failed on a copy
-  that left the trims in. A trim that improves skew on this layout, by
-  taking every load of a leaf net together, has not been written.
+  check, which found no violation. The flow's own DRC step on the whole die
+  did not finish: we stopped it after 36 minutes and 23 GB on one
+  latch-up rule (`runs/flow_18_new_machine.rst`).
+- In flows 13 to 15 the ECO's route of the changed nets alone stopped on
+  DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
+  and the stage fell back to routing every net again (47 to 53 minutes,
+  32 GB). In flows 17 and 18 it finished clean. The cause is not known, so
+  the fallback stays (`runs/flow_16_eco_retry.rst`).
+- The ECO stage's clock trim runs only when no tree buffer is copied, which
+  did not happen in flows 17 and 18. Run on flow 17's ECO database, it made
+  skew 1.8 ps worse, so since commit 31ff5e8 the stage takes the trims out
+  unless its estimate of the spread improves (`runs/flow_17_trim_trial.rst`).
+  A trim that takes every load of a leaf net together has not been written.
 - Survivors stay in every draw: 3 of 30 and 2 of 20 in the default draw, and
   up to 4 of 30 in the others. None of them shows at the ports in legal
   operation, so the top-level testbench cannot catch them. The unit tests'
