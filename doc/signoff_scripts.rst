@@ -229,6 +229,11 @@ many samples held each tile. It fails when a tile was in no sample, so it
 fails until the samples cover the die; it also failed when given a
 database in place of the GDS (another digest).
 
+The flow's own DRC step runs the same deck on the whole die. On flow 18 we
+stopped it after 57 minutes, 36 of them on one latch-up rule with its
+memory still growing past 23 GB, so the samples are the only runs of the
+deck on this layout (flow 18 record).
+
 Bad inputs
 ----------
 
