@@ -283,10 +283,10 @@ Known limitations
 -----------------
 
 * Sign-off ran the kit's DRC deck on 60 samples of 87 of the die's 432
-  windows of flow 17 (sign-off 15 and ``make drc-windows``) and on 61 more
-  of flow 18, the same layout, which together cover 381 windows and found
-  nothing beyond the stock markers. The 51 others lie mostly over the
-  macros and the keep-out (43). The router's own check covers the whole
+  windows of flow 17 (sign-off 15 and ``make drc-windows``) and on 84 more
+  of flow 18, the same layout, which together cover 385 windows and found
+  nothing beyond the stock markers. The 47 others lie mostly over the
+  macros and the keep-out (40). The router's own check covers the whole
   die and found no violation. The flow's DRC step on the whole die, with
   the same deck, was stopped after 57 minutes, 36 of them and 23 GB on
   one latch-up rule, and gave no result (``runs/flow_18_new_machine.rst``).

@@ -145,44 +145,50 @@ pictures and equal figures show but a comparison of the files did not
 (flow 17's GDS is gone). On that ground 362 of the 432 windows had been
 in a passing sample.
 
-Seeds 76 to 80 and 92 to 120 ran later in the same way (34 more runs, two at a time on seven cores
-each, 438 to 534 s a seed), and all passed with no marker beyond the
-stock ones. ``scripts/drc_windows.py --list`` on all 61 runs of flow 18::
+Seeds 76 to 80 and 92 to 120 ran later in the same way (34 more runs, two
+at a time on seven cores each, 438 to 534 s a seed), and all passed with
+no marker beyond the stock ones. ``scripts/drc_windows.py`` then counted
+339 windows in a passing sample of flow 18, and with flow 17's 60 samples
+(the same comparison of the two lists) 381 had been in a passing sample
+and 51 had not.
 
-    drc windows: 339 of 432 tiles in at least one passing sample, 93 in none (61 runs)
-    drc windows: FAIL 93 tiles were in no sample
+Seeds 121 to 133 and 141 to 150 followed (23 more runs, the same way,
+434 to 532 s a seed), and all passed with no marker beyond the stock
+ones. ``scripts/drc_windows.py --list`` on all 84 runs of flow 18::
+
+    drc windows: 353 of 432 tiles in at least one passing sample, 79 in none (84 runs)
+    drc windows: FAIL 79 tiles were in no sample
 
     samples per tile, north row first:
-      17 .1322..1..4121936..42...
-      16 4.1...111..12194634.4...
-      15 .122..1131111196.5332...
-      14 ..31..2211312599999.1.1.
-      13 1122...11.3.12999991.12.
-      12 ..141.1231.31.99999111..
-      11 .122.2.213315.99999...2.
-      10 111....125422199999.....
-       9 1979886599999999999.....
-       8 9999999999399999999..1.1
-       7 9899999999999999999.131.
-       6 1.49999999699999999545..
-       5 1.9999999999999999999995
-       4 149999999999999999999999
+      17 .1442..12.4122957..54...
+      16 41211.111..2419763514...
+      15 .124..1341111399.7544...
+      14 ..31..2231323699999.1.1.
+      13 1122...33.5.24999991.12.
+      12 ..151.1441.32.999991111.
+      11 .125.2.436725199999...2.
+      10 121....235442299999..1..
+       9 2989999799999999999..1..
+       8 9999999999799999999..1.1
+       7 9999999999999999999.134.
+       6 1149999999999999999879..
+       5 1.9999999999999999999999
+       4 189999999999999999999999
        3 .99999999999999999999999
-       2 ..1.99999999999999999999
-       1 ....89999999999999999994
-       0 1...1.169999999999994..1
+       2 .11.99999999999999999999
+       1 ....99999999999999999996
+       0 21..111999999999999983.1
 
-With flow 17's 60 samples (the same comparison of the two lists), 381
-windows have been in a passing sample and 51 have not: 15 over the HB
-banks and their channels, 28 over the DB pair and the keep-out, 7 in the
-south-west corner and one on the south edge (22,0). The windows in no
-sample on either flow are (3,0), (22,0), (0,1), (2,1), (3,1), (1,2),
-(3,2), (1,5), (22,6), (23,6), (20,8), (22,8), (19,9), (22,9), (23,9),
-(4,10), (6,10), (19,10), (21,10), (22,10), (23,10), (4,11), (6,11),
+With flow 17's samples, 385 windows have been in a passing sample and 47
+have not: 13 over the HB banks and their channels, 27 over the DB pair
+and the keep-out, 6 in the south-west corner and one on the south edge.
+The windows in no sample on either flow are (3,0), (22,0), (0,1), (2,1),
+(3,1), (3,2), (1,5), (22,6), (23,6), (20,8), (22,8), (19,9), (22,9),
+(23,9), (4,10), (6,10), (19,10), (22,10), (23,10), (4,11), (6,11),
 (19,11), (20,11), (21,11), (0,12), (1,12), (6,13), (20,13), (23,13),
 (1,14), (5,14), (19,14), (21,14), (23,14), (21,15), (22,15), (23,15),
-(1,16), (4,16), (9,16), (10,16), (21,16), (22,16), (23,16), (0,17),
-(9,17), (21,17), (22,17) and (23,17).
+(9,16), (10,16), (21,16), (22,16), (23,16), (0,17), (9,17), (21,17),
+(22,17) and (23,17), as column and row from the south-west corner.
 
 The flow's deck on the whole die
 --------------------------------
@@ -208,7 +214,7 @@ and no other way to run it on the whole die was tried.
 What was not checked
 --------------------
 
-The 51 windows above were not run by the deck on either flow, and the
+The 47 windows above were not run by the deck on either flow, and the
 flow's deck on the whole die did not finish. Flow 18's
 GDS was not compared with flow 17's, which was not kept.
 

@@ -205,7 +205,7 @@ wrote ``runs/signoff.csv`` again with flow 17's figures, and sign-off 16
 applied the release bars. Sign-offs 17 and 18 (flow 18, SIGNOFF PASS) are
 described in the flow 18 record: sign-off 17 ran inside ``make signoff`` on
 a replaced machine, and sign-off 18 applied the release bars; the drc
-group alone on the samples of seeds 61 to 120 of flow 18 is in
+group alone on the samples of seeds 61 to 133 and 141 to 150 of flow 18 is in
 the same record. The drc group alone on the samples of seeds 2 to
 60 of flow 17 is also in the flow 17 record, :doc:`flow_17_trim_trial`
 is a trial of the ECO stage's clock trim on flow 17's ECO database, and

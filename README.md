@@ -68,7 +68,7 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 120 on flow 18, which together cover 381 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone on flow 18 | met where the deck ran; 51 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 133 and 141 to 150 on flow 18, which together cover 385 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone on flow 18 | met where the deck ran; 47 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -158,11 +158,11 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
   432 windows. Its default sample and those of seeds 2 to 60 on flow 17 and
-  61 to 120 on flow 18 passed with nothing beyond the stock markers, and
-  together they cover 381 windows, taking the two flows' GDS files as the
-  same layout (equal pictures and figures; the files were not compared).
-  The other 51 (43 over the macros and the keep-out, 8 in the south-west
-  corner and on the south edge) have only the router's own check, which
+  61 to 133 and 141 to 150 on flow 18 passed with nothing beyond the stock
+  markers, and together they cover 385 windows, taking the two flows' GDS
+  files as the same layout (equal pictures and figures; the files were not
+  compared). The other 47 (40 over the macros and the keep-out, 7 in the
+  south-west corner and on the south edge) have only the router's own check, which
   found no violation. The flow's own DRC step on the whole die
   did not finish: we stopped it after 36 minutes and 23 GB on one
   latch-up rule (`runs/flow_18_new_machine.rst`).
