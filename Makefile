@@ -3,7 +3,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-function model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows help
+.PHONY: all ci ci-function model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows \
+  drc-whole-die drc-whole-die-reports drc-whole-die-bad help
 
 all: ci
 
@@ -85,3 +86,59 @@ drc-windows:
 	    $(SIGNOFF) run signoff/marg.toml --only drc --seed $$seed --out $$out -j 8 || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/drc_windows.py --list --gds $(DRC_GDS) build/signoff/marg $(addprefix build/signoff/drc-seed,$(DRC_SEEDS))
+
+# The flow's DRC deck on the whole die, for the windows that no sample of
+# sign-off's drc group holds. The deck runs in the deep mode that it sets,
+# from a copy in build/ without its two latch-up statements (ACTIVE.LUP.1),
+# whose 30 um growth of every transistor did not finish on the whole die;
+# scripts/drc_latchup.drc checks the tap distance in their place.
+# scripts/drc_whole_die.py then judges every marker against the rules that
+# sign-off's full run lists as broken by stock blocks. Its bad inputs run
+# first (drc-whole-die-bad). KLayout resolves a relative report path against
+# the GDS's folder, and exits with 0 when it cannot write the report, so the
+# paths are absolute and the judge fails on a missing report.
+DRC_WHOLE = build/drc_whole_die
+DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_STOCK = build/signoff/marg
+# windows in no sample of sign-off's drc group on flow 17 or 18, as
+# scripts/drc_windows.py listed them (column,row from the south-west corner)
+DRC_UNSAMPLED = 3,0 22,0 0,1 2,1 3,1 3,2 1,5 22,6 23,6 20,8 22,8 19,9 22,9 23,9 4,10 6,10 19,10 \
+  22,10 23,10 4,11 6,11 19,11 20,11 21,11 0,12 1,12 6,13 20,13 23,13 1,14 5,14 19,14 21,14 23,14 \
+  21,15 22,15 23,15 9,16 10,16 21,16 22,16 23,16 0,17 9,17 21,17 22,17 23,17
+# The two runs take their key from the content of the GDS, the deck and the
+# tap distance script, and are kept while the key is unchanged.
+drc-whole-die-reports:
+	@mkdir -p $(DRC_WHOLE)
+	lines=$$(grep -c 'ACTIVE\.LUP\.1' $(DRC_DECK)) || exit 1; \
+	if [ "$$lines" != 2 ]; then echo "drc whole die: FAIL $(DRC_DECK) holds $$lines latch-up lines, not 2"; exit 1; fi; \
+	key=$$(cat $(DRC_GDS) $(DRC_DECK) scripts/drc_latchup.drc | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(DRC_WHOLE)/deck.lyrdb ] && [ -f $(DRC_WHOLE)/latchup.lyrdb ] && \
+	   [ "$$(cat $(DRC_WHOLE)/key 2>/dev/null)" = "$$key" ]; then \
+	  echo "drc whole die: reports of key $${key:0:12} kept"; exit 0; fi; \
+	rm -f $(DRC_WHOLE)/key $(DRC_WHOLE)/deck.lyrdb $(DRC_WHOLE)/latchup.lyrdb; \
+	grep -v 'ACTIVE\.LUP\.1' $(DRC_DECK) > $(DRC_WHOLE)/asap7_no_latchup.lydrc || exit 1; \
+	klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_WHOLE))/deck.lyrdb \
+	  -r $(DRC_WHOLE)/asap7_no_latchup.lydrc > $(DRC_WHOLE)/deck.log 2>&1 \
+	  || { tail -5 $(DRC_WHOLE)/deck.log; echo "drc whole die: FAIL the deck stopped"; exit 1; }; \
+	klayout -b -r scripts/drc_latchup.drc -rd in_gds=$(abspath $(DRC_GDS)) \
+	  -rd report_file=$(abspath $(DRC_WHOLE))/latchup.lyrdb > $(DRC_WHOLE)/latchup.log 2>&1 \
+	  || { tail -5 $(DRC_WHOLE)/latchup.log; echo "drc whole die: FAIL the tap distance check stopped"; exit 1; }; \
+	echo $$key > $(DRC_WHOLE)/key
+
+drc-whole-die: drc-whole-die-reports drc-whole-die-bad
+	grep '^tap distance:' $(DRC_WHOLE)/latchup.log
+	$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) --report $(DRC_WHOLE)/deck.lyrdb \
+	  --report $(DRC_WHOLE)/latchup.lyrdb --windows $(DRC_UNSAMPLED) $(DRC_STOCK) \
+	  | tee $(DRC_WHOLE)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The tap distance check on a clip with most taps taken out, and the judge
+# on a report without markers: each must fail (seconds).
+drc-whole-die-bad:
+	@mkdir -p $(DRC_WHOLE)/bad
+	$(PYTHON_EXE) tests/cases/ownchecks/no_taps.py $(DRC_GDS) $(DRC_WHOLE)/bad/no_taps.gds
+	klayout -b -r scripts/drc_latchup.drc -rd in_gds=$(abspath $(DRC_WHOLE))/bad/no_taps.gds \
+	  -rd report_file=$(abspath $(DRC_WHOLE))/bad/no_taps.lyrdb > $(DRC_WHOLE)/bad/no_taps.log 2>&1
+	$(call expect_failure,drc-whole-die-bad-taps,$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) \
+	  --report $(DRC_WHOLE)/bad/no_taps.lyrdb $(DRC_STOCK),markers of rule LATCHUP.N)
+	$(call expect_failure,drc-whole-die-bad-empty,$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) \
+	  --report tests/cases/ownchecks/drc_no_markers.lyrdb $(DRC_STOCK),holds no marker at all)

@@ -229,10 +229,56 @@ many samples held each tile. It fails when a tile was in no sample, so it
 fails until the samples cover the die; it also failed when given a
 database in place of the GDS (another digest).
 
-The flow's own DRC step runs the same deck on the whole die. On flow 18 we
-stopped it after 57 minutes, 36 of them on one latch-up rule with its
-memory still growing past 23 GB, so the samples are the only runs of the
-deck on this layout (flow 18 record).
+Whole die
+---------
+
+The flow's own DRC step runs the kit's deck on the whole die. On flow 18 it
+was stopped after 57 minutes, 36 of them on one latch-up rule
+(``ACTIVE.LUP.1``) with its memory still growing past 23 GB (flow 18
+record). That rule grows the active area of every transistor by 30 um,
+merges the grown shapes into one polygon that spans the die, and keeps
+what touches no tap; the interaction test against that polygon did not
+finish in the deck's deep mode nor, in a later trial, with the whole die
+as one flat tile.
+
+``make drc-whole-die`` therefore runs the deck in two parts:
+
+- ``build/drc_whole_die/asap7_no_latchup.lydrc``, a copy of the flow's
+  deck made at run time without its two ``ACTIVE.LUP.1`` lines (the target
+  fails unless it finds exactly two), run as the flow runs it
+  (``klayout -zz``, deep mode and eight threads as the deck sets them);
+- ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
+  tap by 30 um, keeps every grown tap a shape of its own, and flags every
+  transistor's active shape that touches none of them. The script's
+  header gives the argument that an empty result means an empty result of
+  the deck's rule; the check is stricter than that rule. It stops when it
+  finds no shape of any of its four inputs.
+
+``scripts/drc_whole_die.py`` then reads both report databases. It takes
+as stock rules those of the markers in ``build/signoff/marg/drc/violations.txt``,
+from a run whose ``drc`` group passed on the same GDS (by digest), and
+fails on any marker of another rule, on a report it cannot parse, and on a
+report of the kit's deck with no marker at all. It prints the markers per
+rule, a map of the windows with the markers in each, and the markers in
+each window that no sample held (``DRC_UNSAMPLED`` in the ``Makefile``).
+The two runs are kept while the content of the GDS, the deck and
+``drc_latchup.drc`` is unchanged. The target is not part of ``make
+signoff``: the deck's run on the whole die had not finished when it was
+written (flow 18 whole-die record).
+
+``make drc-whole-die-bad`` runs first. ``drc_latchup.drc`` must flag the
+clip that ``tests/cases/ownchecks/no_taps.py`` writes (the routed GDS
+from (100, 40) to (200, 80) um, without the tap cells east of x = 110 um),
+and ``drc_whole_die.py`` must fail on its report (``markers of rule
+LATCHUP.N``) and on ``tests/cases/ownchecks/drc_no_markers.lyrdb``, a
+report of two stock rules with no marker (``holds no marker at all``).
+On flow 18's GDS both failed as expected: the clip held 110 p-type and 109
+n-type taps west of the cut and gave 20,827 ``LATCHUP.N`` and 22,288
+``LATCHUP.P`` markers, the first at x = 136.99 um with its nearest tap
+30.56 um away. KLayout resolves a relative report path against the GDS's
+folder and exits with status 0 when it cannot write the report, which the
+first trial of the bad input showed, so the target passes absolute paths
+and the judge fails on a missing report.
 
 Bad inputs
 ----------

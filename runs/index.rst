@@ -207,7 +207,9 @@ described in the flow 18 record: sign-off 17 ran inside ``make signoff`` on
 a replaced machine, and sign-off 18 applied the release bars; the drc
 group alone on the samples of seeds 61 to 133 and 141 to 150 of flow 18 is in
 the same record. The drc group alone on the samples of seeds 2 to
-60 of flow 17 is also in the flow 17 record, :doc:`flow_17_trim_trial`
+60 of flow 17 is also in the flow 17 record, :doc:`flow_18_drc_whole_die`
+holds the samples of seeds 151 to 154 and the runs of the flow's deck and
+of the tap distance check on flow 18's whole GDS, :doc:`flow_17_trim_trial`
 is a trial of the ECO stage's clock trim on flow 17's ECO database, and
 again on flow 18's after commit 31ff5e8 made the stage take a trim out
 that does not help, and

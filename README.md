@@ -68,7 +68,7 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 133 and 141 to 150 on flow 18, which together cover 385 of the 432 windows | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone on flow 18 | met where the deck ran; 47 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 133 and 141 to 154 on flow 18, which together cover 385 of the 432 windows; the tap distance check that stands for the deck's latch-up rule finds no transistor without a tap within 30 um over the whole die | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone and `scripts/drc_latchup.drc` on flow 18 | met where the deck ran; 47 windows not run by the deck |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -116,7 +116,11 @@ margins, and routes the changed nets again, or the whole block from the
 guides if that fails; 30 minutes in flow 17, 70 with the full route), `make
 unit-mutants` (also part of `make ci`), `make drc-windows` (sign-off's drc
 group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
-minutes each, and the windows that they cover together), `make own-signoff`
+minutes each, and the windows that they cover together), `make
+drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
+the tap distance check in its place, and every marker judged against the
+stock rules of sign-off's run; its bad inputs first, `make
+drc-whole-die-bad`; not yet part of `make signoff`, since its length is not known), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
 SDC a mode into `build/views`; the Liberty views get the die's area and
@@ -164,8 +168,12 @@ Open:
   compared). The other 47 (40 over the macros and the keep-out, 7 in the
   south-west corner and on the south edge) have only the router's own check, which
   found no violation. The flow's own DRC step on the whole die
-  did not finish: we stopped it after 36 minutes and 23 GB on one
-  latch-up rule (`runs/flow_18_new_machine.rst`).
+  did not finish, in deep or in flat mode, on its latch-up rule
+  (`runs/flow_18_new_machine.rst`, `runs/flow_18_drc_whole_die.rst`).
+  `make drc-whole-die` runs the deck without that rule and a tap distance
+  check in its place; the tap distance check passed on flow 18's whole GDS,
+  but the deck's run without the rule had not finished when this was
+  written, so its markers on the 47 windows are not known.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
