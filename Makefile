@@ -105,29 +105,40 @@ DRC_STOCK = build/signoff/marg
 DRC_UNSAMPLED = 3,0 22,0 0,1 2,1 3,1 3,2 1,5 22,6 23,6 20,8 22,8 19,9 22,9 23,9 4,10 6,10 19,10 \
   22,10 23,10 4,11 6,11 19,11 20,11 21,11 0,12 1,12 6,13 20,13 23,13 1,14 5,14 19,14 21,14 23,14 \
   21,15 22,15 23,15 9,16 10,16 21,16 22,16 23,16 0,17 9,17 21,17 22,17 23,17
-# The two runs take their key from the content of the GDS, the deck and the
-# tap distance script, and are kept while the key is unchanged.
+# The deck runs as DRC_PARTS copies side by side, each with its share of the
+# rule statements (scripts/drc_deck_split.py), beside the tap distance check.
+# The runs take their key from the content of the GDS, the deck, the split
+# script, the part count and the tap distance script, and are kept while the
+# key is unchanged.
+DRC_PARTS ?= 5
+DRC_PART_NUMBERS = $(shell seq 0 $$(($(DRC_PARTS) - 1)))
 drc-whole-die-reports:
 	@mkdir -p $(DRC_WHOLE)
 	lines=$$(grep -c 'ACTIVE\.LUP\.1' $(DRC_DECK)) || exit 1; \
 	if [ "$$lines" != 2 ]; then echo "drc whole die: FAIL $(DRC_DECK) holds $$lines latch-up lines, not 2"; exit 1; fi; \
-	key=$$(cat $(DRC_GDS) $(DRC_DECK) scripts/drc_latchup.drc | sha256sum | cut -d' ' -f1) || exit 1; \
-	if [ -f $(DRC_WHOLE)/deck.lyrdb ] && [ -f $(DRC_WHOLE)/latchup.lyrdb ] && \
-	   [ "$$(cat $(DRC_WHOLE)/key 2>/dev/null)" = "$$key" ]; then \
+	key=$$( (cat $(DRC_GDS) $(DRC_DECK) scripts/drc_deck_split.py scripts/drc_latchup.drc; echo $(DRC_PARTS)) \
+	  | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$(cat $(DRC_WHOLE)/key 2>/dev/null)" = "$$key" ]; then \
 	  echo "drc whole die: reports of key $${key:0:12} kept"; exit 0; fi; \
-	rm -f $(DRC_WHOLE)/key $(DRC_WHOLE)/deck.lyrdb $(DRC_WHOLE)/latchup.lyrdb; \
+	rm -f $(DRC_WHOLE)/key $(DRC_WHOLE)/*.lyrdb; \
 	grep -v 'ACTIVE\.LUP\.1' $(DRC_DECK) > $(DRC_WHOLE)/asap7_no_latchup.lydrc || exit 1; \
-	klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_WHOLE))/deck.lyrdb \
-	  -r $(DRC_WHOLE)/asap7_no_latchup.lydrc > $(DRC_WHOLE)/deck.log 2>&1 \
-	  || { tail -5 $(DRC_WHOLE)/deck.log; echo "drc whole die: FAIL the deck stopped"; exit 1; }; \
+	$(PYTHON) scripts/drc_deck_split.py $(DRC_WHOLE)/asap7_no_latchup.lydrc $(DRC_PARTS) $(DRC_WHOLE)/part || exit 1; \
+	pids=""; \
+	for k in $(DRC_PART_NUMBERS); do \
+	  klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_WHOLE))/part$$k.lyrdb \
+	    -r $(DRC_WHOLE)/part$$k.lydrc > $(DRC_WHOLE)/part$$k.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	klayout -b -r scripts/drc_latchup.drc -rd in_gds=$(abspath $(DRC_GDS)) \
-	  -rd report_file=$(abspath $(DRC_WHOLE))/latchup.lyrdb > $(DRC_WHOLE)/latchup.log 2>&1 \
-	  || { tail -5 $(DRC_WHOLE)/latchup.log; echo "drc whole die: FAIL the tap distance check stopped"; exit 1; }; \
+	  -rd report_file=$(abspath $(DRC_WHOLE))/latchup.lyrdb > $(DRC_WHOLE)/latchup.log 2>&1 & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then \
+	  for log in $(DRC_WHOLE)/part*.log $(DRC_WHOLE)/latchup.log; do echo "== $$log"; tail -3 $$log; done; \
+	  echo "drc whole die: FAIL a run stopped"; exit 1; fi; \
 	echo $$key > $(DRC_WHOLE)/key
 
 drc-whole-die: drc-whole-die-reports drc-whole-die-bad
 	grep '^tap distance:' $(DRC_WHOLE)/latchup.log
-	$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) --report $(DRC_WHOLE)/deck.lyrdb \
+	$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) $(foreach k,$(DRC_PART_NUMBERS),--report $(DRC_WHOLE)/part$(k).lyrdb) \
 	  --report $(DRC_WHOLE)/latchup.lyrdb --windows $(DRC_UNSAMPLED) $(DRC_STOCK) \
 	  | tee $(DRC_WHOLE)/summary.txt; exit $${PIPESTATUS[0]}
 

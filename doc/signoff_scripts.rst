@@ -241,12 +241,19 @@ what touches no tap; the interaction test against that polygon did not
 finish in the deck's deep mode nor, in a later trial, with the whole die
 as one flat tile.
 
-``make drc-whole-die`` therefore runs the deck in two parts:
+``make drc-whole-die`` therefore runs two things side by side:
 
 - ``build/drc_whole_die/asap7_no_latchup.lydrc``, a copy of the flow's
   deck made at run time without its two ``ACTIVE.LUP.1`` lines (the target
   fails unless it finds exactly two), run as the flow runs it
-  (``klayout -zz``, deep mode and eight threads as the deck sets them);
+  (``klayout -zz``, deep mode and eight threads as the deck sets them).
+  Run whole, it used little more than one core and had reached only 320 of
+  its 543 lines after 3 h 20 min, so ``scripts/drc_deck_split.py`` writes
+  ``DRC_PARTS`` (5) copies of it that run side by side: each keeps every
+  line that is not a rule statement and its share of the rule statements,
+  and blanks the others, so the union of their reports is the deck's
+  report. The per-layer grid and angle loop runs in part 0 only, and the
+  three statements that took about half an hour each go to parts 0 to 2;
 - ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
   tap by 30 um, keeps every grown tap a shape of its own, and flags every
   transistor's active shape that touches none of them. The script's
@@ -254,15 +261,15 @@ as one flat tile.
   the deck's rule; the check is stricter than that rule. It stops when it
   finds no shape of any of its four inputs.
 
-``scripts/drc_whole_die.py`` then reads both report databases. It takes
+``scripts/drc_whole_die.py`` then reads all the report databases. It takes
 as stock rules those of the markers in ``build/signoff/marg/drc/violations.txt``,
 from a run whose ``drc`` group passed on the same GDS (by digest), and
 fails on any marker of another rule, on a report it cannot parse, and on a
 report of the kit's deck with no marker at all. It prints the markers per
 rule, a map of the windows with the markers in each, and the markers in
 each window that no sample held (``DRC_UNSAMPLED`` in the ``Makefile``).
-The two runs are kept while the content of the GDS, the deck and
-``drc_latchup.drc`` is unchanged. The target is not part of ``make
+The runs are kept while the content of the GDS, the deck, the split
+script, the part count and ``drc_latchup.drc`` is unchanged. The target is not part of ``make
 signoff``: the deck's run on the whole die had not finished when it was
 written (flow 18 whole-die record).
 

@@ -77,21 +77,41 @@ The deck without its latch-up rule
 The flow's deck without its two ``ACTIVE.LUP.1`` lines, in its own deep
 mode at eight threads (``klayout -zz``, on cores 7 to 14), started at 20:30
 by hand from ``/var/cache/drc-flat/asap7_nolup.lydrc``, which is byte for
-byte the copy that ``make drc-whole-die-reports`` writes. ``make
-drc-whole-die-reports`` itself started 54 minutes later on five other
-cores. Two statements took about half an hour each:
-``GCUT.GATE.EX.1`` (1,897 s) and ``LIG.LISD.S.7`` (1,752 s); the run used
-a little over one core and 4 to 7 GB.
+byte the copy that ``make drc-whole-die-reports`` writes. That target's
+first form, the same deck run whole, started 54 minutes later on five
+other cores. The deck's statements ran one after another at a little over
+one core and 4 to 10 GB. Three took about half an hour each
+(``GCUT.GATE.EX.1`` 1,965 s, ``LIG.LISD.S.9B`` 1,752 s and
+``V0.M1.AUX.3`` 1,841 s, by the log's line times), and the next
+statement on via enclosure by metal (``V1.M1.EN.1``, line 320) had run
+for over 20 minutes when the run was stopped. After 3 h 20 min the
+first run had reached line 320 of the deck's 543, and we stopped both
+runs: neither could finish within this session, and their memory was
+needed for the split below.
 
-At the time of this record neither run had finished: the first had passed
-half of the deck's statements after two hours. So no marker of the deck
-on the 47 windows is known yet, and they still have only the router's own
-check.
+``scripts/drc_deck_split.py`` then wrote five copies of the same deck,
+each with every line that is not a rule statement and a fifth of the 267
+rule statements (the three slow ones in parts 0 to 2, the per-layer grid
+and angle loop in part 0), the others blanked. A check of the five files
+against the deck found every rule line in exactly one part and every other
+line in all five. The five ran side by side from 23:33 on the same GDS
+(a copy with the same digest), each in the deck's deep mode, on 13 cores
+together.
+
+A flat run of the deck without the latch-up lines, started at 20:49 as a
+cross-check of the deep run, was stopped at line 262 when it had reached
+17 GB, to keep the machine's memory for the others.
+
+At the time of this record the five parts were still running (at 00:20,
+one had written its report and the others stood at lines 259 to 326), so
+no marker of the deck on the 47 windows is known yet, and they still have
+only the router's own check.
 
 What was not checked
 --------------------
 
 The deck's own ``ACTIVE.LUP.1`` statements did not run on the whole die;
-the tap distance check stands for them. The flat and deep runs of the
-deck were not compared with each other. The deck's results on the whole
-die are not yet known.
+the tap distance check stands for them. No flat run of the deck finished,
+so flat and deep results were not compared. The deck's results on the
+whole die are not yet known. ``make drc-whole-die`` in its split form had
+not finished a run when it was committed.

@@ -120,7 +120,7 @@ minutes each, and the windows that they cover together), `make
 drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
 the tap distance check in its place, and every marker judged against the
 stock rules of sign-off's run; its bad inputs first, `make
-drc-whole-die-bad`; not yet part of `make signoff`, since its length is not known), `make own-signoff`
+drc-whole-die-bad`; not part of `make signoff`, since it has not yet finished a run), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
 SDC a mode into `build/views`; the Liberty views get the die's area and
@@ -170,10 +170,11 @@ Open:
   found no violation. The flow's own DRC step on the whole die
   did not finish, in deep or in flat mode, on its latch-up rule
   (`runs/flow_18_new_machine.rst`, `runs/flow_18_drc_whole_die.rst`).
-  `make drc-whole-die` runs the deck without that rule and a tap distance
-  check in its place; the tap distance check passed on flow 18's whole GDS,
-  but the deck's run without the rule had not finished when this was
-  written, so its markers on the 47 windows are not known.
+  `make drc-whole-die` runs the deck without that rule, split into five
+  copies that run side by side, and a tap distance check in its place; the
+  tap distance check passed on flow 18's whole GDS, but the deck had not
+  finished on it when this was written (run whole, it reached line 320 of
+  543 in 3 h 20 min), so its markers on the 47 windows are not known.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
