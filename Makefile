@@ -139,7 +139,7 @@ drc-whole-die-reports:
 drc-whole-die: drc-whole-die-reports drc-whole-die-bad
 	grep '^tap distance:' $(DRC_WHOLE)/latchup.log
 	$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) $(foreach k,$(DRC_PART_NUMBERS),--report $(DRC_WHOLE)/part$(k).lyrdb) \
-	  --report $(DRC_WHOLE)/latchup.lyrdb --windows $(DRC_UNSAMPLED) $(DRC_STOCK) \
+	  --report $(DRC_WHOLE)/latchup.lyrdb $(DRC_STOCK) --windows $(DRC_UNSAMPLED) \
 	  | tee $(DRC_WHOLE)/summary.txt; exit $${PIPESTATUS[0]}
 
 # The tap distance check on a clip with most taps taken out, and the judge

@@ -18,7 +18,10 @@ that they write and:
   sizes them);
 - prints a map of the windows with the number of markers in each, and,
   for the windows given by --windows, the markers of each rule there, so
-  that a reader sees which windows the deck reached.
+  that a reader sees which windows the deck reached. In deep mode a marker
+  wholly inside a cell below the top is reported once, in the cell's
+  coordinates, for every instance of the cell; such markers are listed by
+  cell and are in no window.
 
 It fails when a report or a violations file cannot be read or holds a
 line or value that it cannot parse, when a report declares no rule, when a
@@ -27,8 +30,8 @@ report that declares stock rules (the kit's deck) holds no marker at all
 layout), when a run's drc group did not pass or read another GDS, and when
 any marker lies in a rule that is not a stock rule.
 
-Usage: $PYTHON_EXE scripts/drc_whole_die.py --gds GDS --report LYRDB [--report LYRDB]
-          [--windows C,R ...] RUN_FOLDER...
+Usage: $PYTHON_EXE scripts/drc_whole_die.py --gds GDS --report LYRDB [--report LYRDB ...]
+          RUN_FOLDER... [--windows C,R ...]
    (RUN_FOLDER is a signoff --out folder, such as build/signoff/marg)
 """
 
@@ -100,27 +103,42 @@ def marker_centre(text):
 
 
 def read_report(path, grid, errors):
-    """Returns ({rule: count}, {rule: [(window, centre)]}, declared rules)."""
+    """Returns ({rule: count}, {rule: [(window or None, cell, centre)]}, declared rules).
+
+    In deep mode the deck reports a marker that lies wholly inside a cell
+    below the top once, in that cell's own coordinates (the cell's name may
+    carry a variant suffix such as ':r0'); it then stands for every instance
+    of the cell, and has no window.
+    """
     columns, rows, (left, bottom, right, top) = grid
     width, height = (right - left) / columns, (top - bottom) / rows
     counts = collections.Counter()
     places = collections.defaultdict(list)
     declared = set()
+    top_cell = None
     try:
         for _, element in ET.iterparse(str(path), events=("end",)):
-            if element.tag == "category" and element.findtext("name") is not None:
+            if element.tag == "top-cell":
+                top_cell = (element.text or "").strip()
+            elif element.tag == "category" and element.findtext("name") is not None:
                 declared.add(element.findtext("name").strip().strip("'"))
             elif element.tag == "item":
                 category = element.findtext("category")
+                cell = (element.findtext("cell") or "").strip()
                 values = [v.text or "" for v in element.iter("value")]
-                if category is None or not values:
-                    raise ValueError("an item without category or value")
+                if category is None or not values or not cell:
+                    raise ValueError("an item without category, cell or value")
+                if not top_cell:
+                    raise ValueError("an item before the report names its top cell")
                 rule = category.strip().strip("'")
                 counts[rule] += 1
                 x, y = marker_centre(values[0])
-                column = min(max(int((x - left) // width), 0), columns - 1)
-                row = min(max(int((y - bottom) // height), 0), rows - 1)
-                places[rule].append(((column, row), (x, y)))
+                if cell == top_cell:
+                    column = min(max(int((x - left) // width), 0), columns - 1)
+                    row = min(max(int((y - bottom) // height), 0), rows - 1)
+                    places[rule].append(((column, row), cell, (x, y)))
+                else:
+                    places[rule].append((None, cell, (x, y)))
                 element.clear()
             elif element.tag == "items":
                 element.clear()
@@ -137,7 +155,7 @@ def main():
     parser.add_argument("stock", nargs="+", type=pathlib.Path,
                         help="signoff --out folders whose drc group passed (their rules are the stock rules)")
     parser.add_argument("--windows", nargs="*", default=[],
-                        help="windows (column,row) whose markers are printed")
+                        help="windows (column,row) whose markers are printed; after the run folders")
     args = parser.parse_args()
 
     errors = []
@@ -172,6 +190,7 @@ def main():
         wanted.add((column, row))
 
     per_window = collections.defaultdict(collections.Counter)
+    in_cells = collections.defaultdict(collections.Counter)
     for path in args.reports:
         counts, places, declared = read_report(path, grid, errors)
         total = sum(counts.values())
@@ -186,11 +205,21 @@ def main():
             if rule not in stock:
                 first = places[rule][:10]
                 errors.append(f"{path}: {count} markers of rule {rule}, first at "
-                              + ", ".join(f"window {w[0]},{w[1]} ({x:.3f}, {y:.3f})" for w, (x, y) in first))
-            for window, _ in places[rule]:
-                per_window[window][rule] += 1
+                              + ", ".join(f"window {w[0]},{w[1]} ({x:.3f}, {y:.3f})" if w else
+                                          f"cell {cell} ({x:.3f}, {y:.3f} in the cell)"
+                                          for w, cell, (x, y) in first))
+            for window, cell, _ in places[rule]:
+                if window:
+                    per_window[window][rule] += 1
+                else:
+                    in_cells[cell][rule] += 1
 
-    print("markers per window, north row first (digit: number of decimal digits of the count; '.' none):")
+    if in_cells:
+        print(f"markers inside {len(in_cells)} cells below the top, each standing for every instance "
+              "of its cell (cell: rule count ...):")
+        for cell in sorted(in_cells):
+            print(f"  {cell}: " + " ".join(f"{rule} {count}" for rule, count in sorted(in_cells[cell].items())))
+    print("markers of the top cell per window, north row first (digit: number of decimal digits of the count; '.' none):")
     for row in range(rows - 1, -1, -1):
         line = ""
         for column in range(columns):
@@ -198,7 +227,7 @@ def main():
             line += str(min(len(str(count)), 9)) if count else "."
         print(f"  {row:2d} {line}")
     empty = [(c, r) for r in range(rows) for c in range(columns) if not per_window.get((c, r))]
-    print(f"drc whole die: {columns * rows - len(empty)} of {columns * rows} windows hold a marker, "
+    print(f"drc whole die: {columns * rows - len(empty)} of {columns * rows} windows hold a marker of the top cell, "
           f"{len(empty)} hold none")
 
     if wanted:
