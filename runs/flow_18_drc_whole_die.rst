@@ -102,10 +102,33 @@ A flat run of the deck without the latch-up lines, started at 20:49 as a
 cross-check of the deep run, was stopped at line 262 when it had reached
 17 GB, to keep the machine's memory for the others.
 
-At the time of this record the five parts were still running (at 00:20,
-one had written its report and the others stood at lines 259 to 326), so
-no marker of the deck on the 47 windows is known yet, and they still have
-only the router's own check.
+Part 3 (53 rule statements, among them none of the three slow ones)
+finished after 41 min 41 s at 8.8 GB and declared 52 rules.
+``scripts/drc_whole_die.py`` (as of commit a5f2e21) on its report alone::
+
+    /var/cache/drc-split/part3.lyrdb: 52 rules declared, 3560 markers in 5 rules
+      GATE.ACTIVE.S.4                   3  stock
+      M1.S.6                          677  stock
+      M4.S.5                         2668  stock
+      M5.S.5                          206  stock
+      V0.S.1                            6  stock
+    markers inside 9 cells below the top, each standing for every instance of its cell
+    drc whole die: 268 of 432 windows hold a marker of the top cell, 164 hold none
+    drc whole die: PASS, every marker lies in a stock rule
+
+Of the 47 windows in no sample, three hold markers of this part, all
+stock (``M5.S.5`` in (22,8), ``M4.S.5`` in (1,12) and (1,14)); a part's
+rules need not have any marker in a window, so this shows only that
+those windows were read. The first run of the judge on this report placed
+the markers inside cells (reported once, in the cell's own coordinates,
+in deep mode) in windows by those coordinates, and the make target gave
+the windows before the run folders; commit a5f2e21 fixed both.
+
+At 00:48 the other four parts were still running, at lines 314 to 390;
+part 4 had then spent over 30 minutes on ``V1.M2.AUX.2`` (line 326), one
+of the via enclosure statements. So the deck's rules in those parts have
+no result on the 47 windows yet, and the windows have only the router's
+own check for them.
 
 What was not checked
 --------------------

@@ -172,9 +172,11 @@ Open:
   (`runs/flow_18_new_machine.rst`, `runs/flow_18_drc_whole_die.rst`).
   `make drc-whole-die` runs the deck without that rule, split into five
   copies that run side by side, and a tap distance check in its place; the
-  tap distance check passed on flow 18's whole GDS, but the deck had not
-  finished on it when this was written (run whole, it reached line 320 of
-  543 in 3 h 20 min), so its markers on the 47 windows are not known.
+  tap distance check passed on flow 18's whole GDS. Of the deck's five
+  parts, one (52 rules) finished with stock markers only; the other four
+  were still running when this was written (run whole, the deck reached
+  line 320 of 543 in 3 h 20 min), so the markers of most of the deck's
+  rules on the 47 windows are not known (`runs/flow_18_drc_whole_die.rst`).
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
