@@ -124,11 +124,30 @@ the markers inside cells (reported once, in the cell's own coordinates,
 in deep mode) in windows by those coordinates, and the make target gave
 the windows before the run folders; commit a5f2e21 fixed both.
 
-At 00:48 the other four parts were still running, at lines 314 to 390;
-part 4 had then spent over 30 minutes on ``V1.M2.AUX.2`` (line 326), one
-of the via enclosure statements. So the deck's rules in those parts have
-no result on the 47 windows yet, and the windows have only the router's
-own check for them.
+Part 2 (54 statements, ``V0.M1.AUX.3`` among them) finished at 01:08,
+after 1 h 16 min at 9.4 GB. The judge first failed on it::
+
+    LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing between LISD and LIG not on the same net : 15nm   16  JUDGED
+
+The deck's ``LIG.LISD.S.7`` statement, like its neighbours, has no comma
+between the rule's name and its description, so Ruby joins the two strings
+into the category's name. The 16 markers lie inside the ``TIEHIx1`` and
+``TIELOx1`` cells (four in each of their two variants), and
+``LIG.LISD.S.7`` is one of the stock rules. The judge now takes the rule
+from such a name (the text before ' : ', halved when it is one name
+twice), and on parts 2 and 3 together::
+
+    /var/cache/drc-split/part2.lyrdb: 53 rules declared, 67 markers in 3 rules
+      LIG.LISD.S.7                     16  stock
+      M1.S.4-5                          1  stock
+      M4.S.4                           50  stock
+    drc whole die: PASS, every marker lies in a stock rule
+
+At 01:08 the other three parts were still running, at lines 320 and 321
+(parts 0 and 1) and 326 (part 4, on ``V1.M2.AUX.2`` for over 50 minutes),
+all on via enclosure statements. So the deck's rules in those parts (160
+of the 267 statements) have no result on the 47 windows yet, and the
+windows have only the router's own check for them.
 
 What was not checked
 --------------------

@@ -102,6 +102,24 @@ def marker_centre(text):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+def rule_name(category):
+    """The rule of a report category.
+
+    Some statements of the flow's deck lack the comma between the rule's
+    name and its description (`output("LIG.LISD.S.7" "LIG.LISD.S.7 : ...")`),
+    so Ruby joins the two strings and the category is named
+    'LIG.LISD.S.7LIG.LISD.S.7 : Min. ...'. The rule is then the text before
+    ' : ', halved when it is one name twice.
+    """
+    name = category.strip().strip("'")
+    if " : " in name:
+        name = name.split(" : ", 1)[0].strip()
+        half = len(name) // 2
+        if len(name) % 2 == 0 and name[:half] == name[half:]:
+            name = name[:half]
+    return name
+
+
 def read_report(path, grid, errors):
     """Returns ({rule: count}, {rule: [(window or None, cell, centre)]}, declared rules).
 
@@ -121,7 +139,7 @@ def read_report(path, grid, errors):
             if element.tag == "top-cell":
                 top_cell = (element.text or "").strip()
             elif element.tag == "category" and element.findtext("name") is not None:
-                declared.add(element.findtext("name").strip().strip("'"))
+                declared.add(rule_name(element.findtext("name")))
             elif element.tag == "item":
                 category = element.findtext("category")
                 cell = (element.findtext("cell") or "").strip()
@@ -130,7 +148,7 @@ def read_report(path, grid, errors):
                     raise ValueError("an item without category, cell or value")
                 if not top_cell:
                     raise ValueError("an item before the report names its top cell")
-                rule = category.strip().strip("'")
+                rule = rule_name(category)
                 counts[rule] += 1
                 x, y = marker_centre(values[0])
                 if cell == top_cell:

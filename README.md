@@ -173,7 +173,7 @@ Open:
   `make drc-whole-die` runs the deck without that rule, split into five
   copies that run side by side, and a tap distance check in its place; the
   tap distance check passed on flow 18's whole GDS. Of the deck's five
-  parts, one (52 rules) finished with stock markers only; the other four
+  parts, two (105 rules) finished with stock markers only; the other three
   were still running when this was written (run whole, the deck reached
   line 320 of 543 in 3 h 20 min), so the markers of most of the deck's
   rules on the 47 windows are not known (`runs/flow_18_drc_whole_die.rst`).
