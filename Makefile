@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci ci-function model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows \
-  drc-whole-die drc-whole-die-reports drc-whole-die-bad help
+  drc-whole-die drc-whole-die-reports drc-whole-die-bad
 
 all: ci
 
@@ -62,12 +62,14 @@ ci:
 views: final
 	flow/views.sh
 
-# the whole level from a clean checkout to GDS, then sign-off and the own
-# scripts; takes hours, so it stays out of CI
+# the whole level from a clean checkout to GDS, then sign-off, the own
+# scripts and the kit's deck on the whole die (which takes its stock rules
+# from sign-off's run); takes hours, so it stays out of CI
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/marg.toml --out build/signoff/marg || status=1; \
 	$(MAKE) own-signoff || status=1; \
+	$(MAKE) drc-whole-die || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -88,10 +90,10 @@ drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --list --gds $(DRC_GDS) build/signoff/marg $(addprefix build/signoff/drc-seed,$(DRC_SEEDS))
 
 # The flow's DRC deck on the whole die, for the windows that no sample of
-# sign-off's drc group holds. The deck runs in the deep mode that it sets,
-# from a copy in build/ without its two latch-up statements (ACTIVE.LUP.1),
-# whose 30 um growth of every transistor did not finish on the whole die;
-# scripts/drc_latchup.drc checks the tap distance in their place.
+# sign-off's drc group holds. The deck runs from a copy in build/ without its
+# two latch-up statements (ACTIVE.LUP.1), whose 30 um growth of every
+# transistor did not finish on the whole die; scripts/drc_latchup.drc checks
+# the tap distance in their place.
 # scripts/drc_whole_die.py then judges every marker against the rules that
 # sign-off's full run lists as broken by stock blocks. Its bad inputs run
 # first (drc-whole-die-bad). KLayout resolves a relative report path against
@@ -105,24 +107,33 @@ DRC_STOCK = build/signoff/marg
 DRC_UNSAMPLED = 3,0 22,0 0,1 2,1 3,1 3,2 1,5 22,6 23,6 20,8 22,8 19,9 22,9 23,9 4,10 6,10 19,10 \
   22,10 23,10 4,11 6,11 19,11 20,11 21,11 0,12 1,12 6,13 20,13 23,13 1,14 5,14 19,14 21,14 23,14 \
   21,15 22,15 23,15 9,16 10,16 21,16 22,16 23,16 0,17 9,17 21,17 22,17 23,17
-# The deck runs as DRC_PARTS copies side by side, each with its share of the
-# rule statements (scripts/drc_deck_split.py), beside the tap distance check.
-# The runs take their key from the content of the GDS, the deck, the split
-# script, the part count and the tap distance script, and are kept while the
-# key is unchanged.
-DRC_PARTS ?= 5
-DRC_PART_NUMBERS = $(shell seq 0 $$(($(DRC_PARTS) - 1)))
+# The deck's rule statements run as DRC_PARTS copies side by side in KLayout's
+# tiled flat mode (DRC_TILE um tiles read with a DRC_BORDER um margin,
+# DRC_THREADS tiles at a time), and the statements that reach further than
+# the margin in one more copy in the deck's own deep mode
+# (scripts/drc_deck_split.py), beside the tap distance check. The runs take
+# their key from the content of the GDS, the deck, the split script, these
+# settings and the tap distance script, and are kept while the key is
+# unchanged.
+DRC_PARTS ?= 3
+DRC_TILE ?= 30
+DRC_BORDER ?= 3
+DRC_THREADS ?= 4
+DRC_PART_NUMBERS = $(shell seq 0 $(DRC_PARTS))
 drc-whole-die-reports:
 	@mkdir -p $(DRC_WHOLE)
 	lines=$$(grep -c 'ACTIVE\.LUP\.1' $(DRC_DECK)) || exit 1; \
 	if [ "$$lines" != 2 ]; then echo "drc whole die: FAIL $(DRC_DECK) holds $$lines latch-up lines, not 2"; exit 1; fi; \
-	key=$$( (cat $(DRC_GDS) $(DRC_DECK) scripts/drc_deck_split.py scripts/drc_latchup.drc; echo $(DRC_PARTS)) \
+	key=$$( (cat $(DRC_GDS) $(DRC_DECK) scripts/drc_deck_split.py scripts/drc_latchup.drc; \
+	  echo $(DRC_PARTS) $(DRC_TILE) $(DRC_BORDER) $(DRC_THREADS)) \
 	  | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ "$$(cat $(DRC_WHOLE)/key 2>/dev/null)" = "$$key" ]; then \
 	  echo "drc whole die: reports of key $${key:0:12} kept"; exit 0; fi; \
-	rm -f $(DRC_WHOLE)/key $(DRC_WHOLE)/*.lyrdb; \
+	rm -f $(DRC_WHOLE)/key $(DRC_WHOLE)/*.lyrdb $(DRC_WHOLE)/part*.lydrc $(DRC_WHOLE)/part*.log; \
 	grep -v 'ACTIVE\.LUP\.1' $(DRC_DECK) > $(DRC_WHOLE)/asap7_no_latchup.lydrc || exit 1; \
-	$(PYTHON) scripts/drc_deck_split.py $(DRC_WHOLE)/asap7_no_latchup.lydrc $(DRC_PARTS) $(DRC_WHOLE)/part || exit 1; \
+	$(PYTHON) scripts/drc_deck_split.py $(DRC_WHOLE)/asap7_no_latchup.lydrc $(DRC_PARTS) $(DRC_WHOLE)/part \
+	  $(DRC_TILE) $(DRC_BORDER) $(DRC_THREADS) | tee $(DRC_WHOLE)/split.txt; \
+	[ $${PIPESTATUS[0]} = 0 ] || exit 1; \
 	pids=""; \
 	for k in $(DRC_PART_NUMBERS); do \
 	  klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_WHOLE))/part$$k.lyrdb \
@@ -142,8 +153,10 @@ drc-whole-die: drc-whole-die-reports drc-whole-die-bad
 	  --report $(DRC_WHOLE)/latchup.lyrdb $(DRC_STOCK) --windows $(DRC_UNSAMPLED) \
 	  | tee $(DRC_WHOLE)/summary.txt; exit $${PIPESTATUS[0]}
 
-# The tap distance check on a clip with most taps taken out, and the judge
-# on a report without markers: each must fail (seconds).
+# The tap distance check on a clip with most taps taken out, the judge on a
+# report without markers, and the judge on a report whose categories carry
+# their rule only in the description, one of them not a stock rule: each
+# must fail (seconds).
 drc-whole-die-bad:
 	@mkdir -p $(DRC_WHOLE)/bad
 	$(PYTHON_EXE) tests/cases/ownchecks/no_taps.py $(DRC_GDS) $(DRC_WHOLE)/bad/no_taps.gds
@@ -153,3 +166,5 @@ drc-whole-die-bad:
 	  --report $(DRC_WHOLE)/bad/no_taps.lyrdb $(DRC_STOCK),markers of rule LATCHUP.N)
 	$(call expect_failure,drc-whole-die-bad-empty,$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) \
 	  --report tests/cases/ownchecks/drc_no_markers.lyrdb $(DRC_STOCK),holds no marker at all)
+	$(call expect_failure,drc-whole-die-bad-blank,$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) \
+	  --report tests/cases/ownchecks/drc_blank_name.lyrdb $(DRC_STOCK),markers of rule M3.S.1)

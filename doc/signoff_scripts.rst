@@ -245,15 +245,33 @@ as one flat tile.
 
 - ``build/drc_whole_die/asap7_no_latchup.lydrc``, a copy of the flow's
   deck made at run time without its two ``ACTIVE.LUP.1`` lines (the target
-  fails unless it finds exactly two), run as the flow runs it
-  (``klayout -zz``, deep mode and eight threads as the deck sets them).
-  Run whole, it used little more than one core and had reached only 320 of
-  its 543 lines after 3 h 20 min, so ``scripts/drc_deck_split.py`` writes
-  ``DRC_PARTS`` (5) copies of it that run side by side: each keeps every
-  line that is not a rule statement and its share of the rule statements,
-  and blanks the others, so the union of their reports is the deck's
-  report. The per-layer grid and angle loop runs in part 0 only, and the
-  three statements that took about half an hour each go to parts 0 to 2;
+  fails unless it finds exactly two), run with ``klayout -zz`` as the flow
+  runs it. In the deck's deep mode, run whole, it used little more than one
+  core and had reached only 320 of its 543 lines after 3 h 20 min; split
+  into five parts that ran side by side, three parts spent over 50 minutes
+  on a single via enclosure statement (flow 18 whole-die record). So
+  ``scripts/drc_deck_split.py`` writes ``DRC_PARTS`` (3) copies that run in
+  KLayout's tiled flat mode, the die cut into ``DRC_TILE`` (30) um tiles
+  that are each read with a ``DRC_BORDER`` (3) um margin, ``DRC_THREADS``
+  (4) tiles at a time, and one more copy in the deck's own deep mode. Each
+  copy keeps every line that is not a rule statement and its share of the
+  rule statements, and blanks the others, so the union of their reports is
+  the deck's report; the per-layer grid and angle loop runs in part 0 only.
+
+  A tile's markers are the whole die's markers inside it when every shape
+  that decides them lies within the margin. The script takes a line's
+  reach as the sum of the distances written in it, and sends to the deep
+  copy each statement whose reach, plus the largest reach of a line that
+  is not a rule statement (a derived layer), is over the margin, and each
+  statement that counts a polygon's holes or measures notches, which no
+  distance bounds: a notch is a space within one polygon, and a polygon
+  that leaves the tile and comes back is two polygons inside it. On the
+  kit's deck that is 12 statements (``GATE.AUX.2``, ``ACTIVE.AUX.3``, the
+  ``M4.S.4`` to ``M7.S.4`` notch rules, and six width rules that sum a
+  list of lengths); the widest reach of a tiled statement is 2.75 um. The
+  reach is read from the text, not from KLayout's operations, so it is an
+  argument and not a proof; the flow 18 whole-die record compares the
+  tiled runs with the deep runs of the same statements;
 - ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
   tap by 30 um, keeps every grown tap a shape of its own, and flags every
   transistor's active shape that touches none of them. The script's
@@ -264,21 +282,27 @@ as one flat tile.
 ``scripts/drc_whole_die.py`` then reads all the report databases. It takes
 as stock rules those of the markers in ``build/signoff/marg/drc/violations.txt``,
 from a run whose ``drc`` group passed on the same GDS (by digest), and
+reads a marker's rule from its category's name, or from the category's
+description where the deck names the category with blanks (``M1.S.2``)
+or joins the name and the description (``LIG.LISD.S.7`` and others), and
 fails on any marker of another rule, on a report it cannot parse, and on a
 report of the kit's deck with no marker at all. It prints the markers per
 rule, a map of the windows with the markers in each, and the markers in
 each window that no sample held (``DRC_UNSAMPLED`` in the ``Makefile``).
 The runs are kept while the content of the GDS, the deck, the split
-script, the part count and ``drc_latchup.drc`` is unchanged. The target is not part of ``make
-signoff``: the deck's run on the whole die had not finished when it was
-written (flow 18 whole-die record).
+script, the part count, tile, margin and thread count and
+``drc_latchup.drc`` is unchanged.
 
 ``make drc-whole-die-bad`` runs first. ``drc_latchup.drc`` must flag the
 clip that ``tests/cases/ownchecks/no_taps.py`` writes (the routed GDS
 from (100, 40) to (200, 80) um, without the tap cells east of x = 110 um),
 and ``drc_whole_die.py`` must fail on its report (``markers of rule
-LATCHUP.N``) and on ``tests/cases/ownchecks/drc_no_markers.lyrdb``, a
-report of two stock rules with no marker (``holds no marker at all``).
+LATCHUP.N``), on ``tests/cases/ownchecks/drc_no_markers.lyrdb``, a
+report of two stock rules with no marker (``holds no marker at all``),
+and on ``tests/cases/ownchecks/drc_blank_name.lyrdb``, whose categories
+are named with blanks and give their rule only in the description, as the
+deck's ``M1.S.2`` statement writes it, one of them a rule that is not a
+stock rule (``markers of rule M3.S.1``).
 On flow 18's GDS both failed as expected: the clip held 110 p-type and 109
 n-type taps west of the cut and gave 20,827 ``LATCHUP.N`` and 22,288
 ``LATCHUP.P`` markers, the first at x = 136.99 um with its nearest tap

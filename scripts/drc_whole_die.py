@@ -102,6 +102,14 @@ def marker_centre(text):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+def category_key(text):
+    """A category's name without the quotes that the report's items put round it."""
+    text = text or ""
+    if len(text) >= 2 and text[0] == text[-1] == "'":
+        text = text[1:-1]
+    return text
+
+
 def rule_name(category):
     """The rule of a report category.
 
@@ -109,9 +117,11 @@ def rule_name(category):
     name and its description (`output("LIG.LISD.S.7" "LIG.LISD.S.7 : ...")`),
     so Ruby joins the two strings and the category is named
     'LIG.LISD.S.7LIG.LISD.S.7 : Min. ...'. The rule is then the text before
-    ' : ', halved when it is one name twice.
+    ' : ', halved when it is one name twice. One statement (M1.S.2) names its
+    category with blanks and its rule only in the description; the caller
+    then takes the rule from the description.
     """
-    name = category.strip().strip("'")
+    name = category_key(category).strip()
     if " : " in name:
         name = name.split(" : ", 1)[0].strip()
         half = len(name) // 2
@@ -133,13 +143,20 @@ def read_report(path, grid, errors):
     counts = collections.Counter()
     places = collections.defaultdict(list)
     declared = set()
+    rules = {}
     top_cell = None
     try:
         for _, element in ET.iterparse(str(path), events=("end",)):
             if element.tag == "top-cell":
                 top_cell = (element.text or "").strip()
             elif element.tag == "category" and element.findtext("name") is not None:
-                declared.add(rule_name(element.findtext("name")))
+                key = category_key(element.findtext("name"))
+                rule = rule_name(key if key.strip() else element.findtext("description") or "")
+                if not rule:
+                    raise ValueError("a category with neither a name nor a description")
+                if rules.setdefault(key, rule) != rule:
+                    raise ValueError(f"two categories named '{key}' with rules {rules[key]} and {rule}")
+                declared.add(rule)
             elif element.tag == "item":
                 category = element.findtext("category")
                 cell = (element.findtext("cell") or "").strip()
@@ -148,7 +165,9 @@ def read_report(path, grid, errors):
                     raise ValueError("an item without category, cell or value")
                 if not top_cell:
                     raise ValueError("an item before the report names its top cell")
-                rule = rule_name(category)
+                if category_key(category) not in rules:
+                    raise ValueError(f"an item of the undeclared category {category}")
+                rule = rules[category_key(category)]
                 counts[rule] += 1
                 x, y = marker_centre(values[0])
                 if cell == top_cell:

@@ -118,9 +118,10 @@ unit-mutants` (also part of `make ci`), `make drc-windows` (sign-off's drc
 group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
 minutes each, and the windows that they cover together), `make
 drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
-the tap distance check in its place, and every marker judged against the
-stock rules of sign-off's run; its bad inputs first, `make
-drc-whole-die-bad`; not part of `make signoff`, since it has not yet finished a run), `make own-signoff`
+in three tiled parts and one deep part side by side, the tap distance check
+in its place, and every marker judged against the stock rules of
+sign-off's run; its bad inputs first, `make drc-whole-die-bad`; 38 minutes
+on flow 18's GDS; part of `make signoff` since flow 18), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
 SDC a mode into `build/views`; the Liberty views get the die's area and
