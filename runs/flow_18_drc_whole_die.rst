@@ -31,10 +31,10 @@ makes the whole die one flat tile (``klayout -zz`` as the flow runs it, on
 eight cores, one of them used). It reached the first ``ACTIVE.LUP.1``
 statement after 23 minutes. Its growth by 30 um took a second, and its
 ``not_interacting`` step then ran for 45 minutes at one core and 4.6 to
-5.6 GB without ending; we stopped it. The grown shapes of neighbouring
+5.6 GB without ending, and was stopped. The grown shapes of neighbouring
 transistors overlap and merge into one polygon that spans the die, and
-the test of each tap against that polygon is what did not end, as we read
-the statement and the log (not measured further).
+the test of each tap against that polygon is what did not end, as the
+statement and the log read (not measured further).
 
 The latch-up rule in its place
 ------------------------------
@@ -63,7 +63,7 @@ On the bad input of ``make drc-whole-die-bad`` (the clip from (100, 40) to
 (200, 80) um without the tap cells east of x = 110 um, 110 p-type and 109
 n-type taps left) the script gave 20,827 ``LATCHUP.N`` and 22,288
 ``LATCHUP.P`` markers, and ``drc_whole_die.py`` failed on them. A marker
-west of x = 140 um that we looked at, at x = 136.99 um, had its nearest
+west of x = 140 um, at x = 136.99 um, looked at in the layout, had its nearest
 tap cell 30.56 um away, by the tap cells' outlines. The judge also failed
 on ``tests/cases/ownchecks/drc_no_markers.lyrdb`` (``holds no marker at
 all``). The first trial of the bad input showed that KLayout resolves a
@@ -85,8 +85,8 @@ one core and 4 to 10 GB. Three took about half an hour each
 ``V0.M1.AUX.3`` 1,841 s, by the log's line times), and the next
 statement on via enclosure by metal (``V1.M1.EN.1``, line 320) had run
 for over 20 minutes when the run was stopped. After 3 h 20 min the
-first run had reached line 320 of the deck's 543, and we stopped both
-runs: neither could finish within this session, and their memory was
+first run had reached line 320 of the deck's 543, and both runs were
+stopped: neither could finish within this session, and their memory was
 needed for the split below.
 
 ``scripts/drc_deck_split.py`` then wrote five copies of the same deck,
@@ -146,14 +146,141 @@ twice), and on parts 2 and 3 together::
 At 01:08 the other three parts were still running, at lines 320 and 321
 (parts 0 and 1) and 326 (part 4, on ``V1.M2.AUX.2`` for over 50 minutes),
 all on via enclosure statements. So the deck's rules in those parts (160
-of the 267 statements) have no result on the 47 windows yet, and the
-windows have only the router's own check for them.
+of the 267 statements) had no result on the 47 windows, and the
+windows had only the router's own check for them. The three parts ended
+with that session, unfinished.
+
+The deck in tiled flat mode
+---------------------------
+
+In deep mode the via enclosure statements ran at one core each on the
+routed top cell, which holds the routing's millions of vias flat. The
+tiled trial that followed used a copy of part 4 with the deck's
+``tiles(1000.um)``, ``tile_borders(1.um)``, ``deep`` and ``threads(8)``
+lines changed to 30 um tiles, a 3 um margin, flat mode and 14 threads
+(``/var/cache/drc-tiled``, by hand). Its first run stalled at
+``GATE.AUX.2``, which grows every gate by 1 mm and so needs the whole die
+in every tile; with that statement blanked, the rest of part 4, the
+statement that had run for over 50 minutes in deep mode among them,
+finished in 10 min 2 s at 6.6 GB, with markers of the stock rules
+``V*.M*.AUX.2`` and ``V1.S.4`` only.
+
+``scripts/drc_deck_split.py`` (commit 4d90e0d) therefore writes tiled
+parts and one deep part. It sends to the deep part each statement that
+reaches further than the margin by the distances written in it, and each
+that counts holes or measures notches; on the kit's deck that is 12 of
+the 267 statements (its output)::
+
+    deck split: build/drc_whole_die/part0.lydrc holds 85 of 267 rule statements (tiled flat, 30.0 um tiles, 3.0 um border, 4 threads) and the per-layer loop
+    deck split: build/drc_whole_die/part1.lydrc holds 85 of 267 rule statements (tiled flat, 30.0 um tiles, 3.0 um border, 4 threads)
+    deck split: build/drc_whole_die/part2.lydrc holds 85 of 267 rule statements (tiled flat, 30.0 um tiles, 3.0 um border, 4 threads)
+    deck split: build/drc_whole_die/part3.lydrc holds 12 of 267 rule statements (deep)
+    deck split: widest reach of a tiled statement 2.747 um (its own distances and 0.641 um of line 453)
+    deck split: deep part: line 177 GATE.AUX.2 (reach 1000.000 um)
+    deck split: deep part: line 202 ACTIVE.AUX.3 (reach 1000.000 um)
+    deck split: deep part: line 382 M4.W.3 (reach 2.640 um)
+    deck split: deep part: line 389 M4.S.4 (reach 0.088 um)
+    ...
+
+(the others are ``M5.W.3``, ``M5.S.4``, ``M6.W.3``, ``M6.S.4``,
+``M7.W.3``, ``M7.S.4``, ``M8.W.4`` and ``M9.W.4``). The per-layer grid and
+angle loop lies inside the deck's ``if OFFGRID`` block, which the deck
+turns off, so it did not run in any form.
+
+``make drc-whole-die``, with the split script and the judge of commit
+4d90e0d, on flow 18's GDS (sha256 ``4b5f49343fc9``), started at 02:01 and
+ended at 02:39 with every part and the tap distance check done: 38 min
+10 s on the whole machine (10 cores busy on average), 8.9 GB at most in
+one run. KLayout's "Total elapsed" figures, which add up the threads'
+times, were 5,635 to 7,857 s for the tiled parts and 1,877 s for the deep
+part. Run again afterwards with the key unchanged, the target kept the
+reports (``reports of key 9b8d73fd1931 kept``), and ``make
+drc-whole-die-bad`` rejected all three bad inputs as expected. The judge's
+first run on part 0 failed on 11,282 markers of a rule with a blank name:
+the deck's ``M1.S.2`` statement names its category with two blanks and
+gives the rule only in the description, which sign-off's
+``violations.txt`` lists as ``M1.S.2``. The judge now reads the rule from
+the description in that case, and ``tests/cases/ownchecks/drc_blank_name.lyrdb``
+is its bad input. The judge in the target (``build/drc_whole_die/summary.txt``)::
+
+    build/drc_whole_die/part0.lyrdb: 84 rules declared, 106306 markers in 8 rules
+      GATE.S.1                         55  stock
+      LIG.LISD.S.7                    332  stock
+      M1.S.2                        11282  stock
+      M1.S.6                          678  stock
+      V1.S.4                         1924  stock
+      V2.M3.AUX.2                   32286  stock
+      V5.M6.AUX.2                   19753  stock
+      V6.M7.AUX.2                   39996  stock
+    build/drc_whole_die/part1.lyrdb: 84 rules declared, 94473 markers in 5 rules
+      GATE.ACTIVE.S.4                   9  stock
+      LIG.S.4-5                     10448  stock
+      M4.S.3                           72  stock
+      M5.S.5                          206  stock
+      V4.M5.AUX.2                   83738  stock
+    build/drc_whole_die/part2.lyrdb: 82 rules declared, 218262 markers in 4 rules
+      M1.S.4-5                          1  stock
+      M4.S.5                         2670  stock
+      V0.S.1                          411  stock
+      V7.M8.AUX.2                  215180  stock
+    build/drc_whole_die/part3.lyrdb: 12 rules declared, 50 markers in 1 rules
+      M4.S.4                           50  stock
+    build/drc_whole_die/latchup.lyrdb: 2 rules declared, 0 markers in 0 rules
+    drc whole die: 423 of 432 windows hold a marker of the top cell, 9 hold none
+    drc whole die: PASS, every marker lies in a stock rule
+
+So the deck without its latch-up rule finds, over the whole die, markers
+of the 18 stock rules only, and the tap distance check finds no
+transistor without a tap within 30 um. 38 of the 47 windows that no sample
+held have markers of the stock via rules (``V4.M5.AUX.2`` to
+``V7.M8.AUX.2``, and ``V2.M3.AUX.2`` in the southern ones), and three of
+them ``M4.S.5`` or ``M5.S.5`` as well. The 9 windows without a marker (columns 21
+to 23, rows 15 to 17) are the keep-out in the northeast corner: the GDS
+holds no shape of a layer that the deck reads north of y = 150 um and east
+of x = 210 um (one shape each on layers 235 and 31, read with KLayout).
+
+Tiled against deep
+------------------
+
+The deep runs of parts 2 and 3 of the five-part split (107 statements, 103
+rules declared) are the same statements in the deck's own mode; 96 of
+them ran tiled in the run above and 11 in its deep part. Read by
+the judge's own reader, every rule that they declare is declared again by
+the tiled run, every rule without a marker there has none in the tiled run
+either, and the rules with markers compare as follows::
+
+    rule              deep   tiled
+    GATE.ACTIVE.S.4      3       9   deep: 1 in each of three AO211x2 variants; 9 AO211x2 instances
+    LIG.LISD.S.7        16     332   deep: 4 in each TIEHIx1 and TIELOx1 variant; 83 tie cells
+    M1.S.4-5             1       1
+    M1.S.6             677     678   one marker cut in two at a tile edge (x = 85.598 um)
+    M4.S.4              50      50   deep in both runs (a notch rule)
+    M4.S.5            2668    2670   two zero-length edges at the same tile edge
+    M5.S.5             206     206
+    V0.S.1               6     411   deep: 1 in each ICGx8DC, TIEHIx1, TIELOx1 variant; 411 instances
+
+In deep mode a marker inside a cell is reported once per cell variant; in
+flat mode once per instance, and the counts agree with the final
+netlist's instances (8 ``AO211x2_ASAP7_75t_L`` and 1 ``_SL``; 328
+``ICGx8DC``, 64 ``TIEHIx1``, 19 ``TIELOx1``). The top cell's markers are
+the same in both modes but for the three pieces at one tile edge, which
+the tiled run adds and which lie in stock rules. No marker of the deep run
+is missing from the tiled run. The 159 other tiled statements have no
+deep result on the whole die to compare with.
 
 What was not checked
 --------------------
 
 The deck's own ``ACTIVE.LUP.1`` statements did not run on the whole die;
-the tap distance check stands for them. No flat run of the deck finished,
-so flat and deep results were not compared. The deck's results on the
-whole die are not yet known. ``make drc-whole-die`` in its split form had
-not finished a run when it was committed.
+the tap distance check stands for them. 255 of the deck's 267 statements
+ran in tiled flat mode, which gives the whole die's result when every
+shape that decides a marker lies within the 3 um margin of its tile. The
+split script judges that from the distances written in each statement,
+which is an argument, not a proof; it held for the 96 tiled statements
+compared with the deep run above, and the other 159 have no deep result.
+A polygon selected by its interaction with another layer (such as
+``active.interacting(gate)``) could in principle lose its partner beyond
+the margin; the statements of that kind select transistor shapes, which
+lie within one cell row. The deck's rules are those of the flow's deck,
+which sign-off's drc group also runs; rules that the deck does not code
+are not checked by either.

@@ -216,6 +216,8 @@ What was not checked
 
 The 47 windows above were not run by the deck on either flow, and the
 flow's deck on the whole die did not finish. Flow 18's
-GDS was not compared with flow 17's, which was not kept.
+GDS was not compared with flow 17's, which was not kept. (The flow 18
+whole-die record later ran the deck without its latch-up rule on flow
+18's whole GDS, and a tap distance check in place of that rule.)
 
 .. image:: flow_17_routed.png

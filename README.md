@@ -68,7 +68,7 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on, nor in the samples of seeds 2 to 60 on flow 17 and 61 to 133 and 141 to 154 on flow 18, which together cover 385 of the 432 windows; the tap distance check that stands for the deck's latch-up rule finds no transistor without a tap within 30 um over the whole die | sign-off routing and drc, sign-off 15; `make drc-windows` on flow 17; the drc group alone and `scripts/drc_latchup.drc` on flow 18 | met where the deck ran; 47 windows not run by the deck |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on; run on the whole die without its latch-up rule (255 of its 267 statements in tiled flat mode, 12 in its deep mode), it finds markers of the same 18 stock rules only; the tap distance check that stands for the latch-up rule finds no transistor without a tap within 30 um | sign-off routing and drc, sign-off 15; `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) | met, but for the deck's own latch-up rule, which did not finish on the whole die |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -162,22 +162,20 @@ Closed:
 Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
-  432 windows. Its default sample and those of seeds 2 to 60 on flow 17 and
-  61 to 133 and 141 to 150 on flow 18 passed with nothing beyond the stock
-  markers, and together they cover 385 windows, taking the two flows' GDS
-  files as the same layout (equal pictures and figures; the files were not
-  compared). The other 47 (40 over the macros and the keep-out, 7 in the
-  south-west corner and on the south edge) have only the router's own check, which
-  found no violation. The flow's own DRC step on the whole die
-  did not finish, in deep or in flat mode, on its latch-up rule
-  (`runs/flow_18_new_machine.rst`, `runs/flow_18_drc_whole_die.rst`).
-  `make drc-whole-die` runs the deck without that rule, split into five
-  copies that run side by side, and a tap distance check in its place; the
-  tap distance check passed on flow 18's whole GDS. Of the deck's five
-  parts, two (105 rules) finished with stock markers only; the other three
-  were still running when this was written (run whole, the deck reached
-  line 320 of 543 in 3 h 20 min), so the markers of most of the deck's
-  rules on the 47 windows are not known (`runs/flow_18_drc_whole_die.rst`).
+  432 windows. `make drc-whole-die` runs the same deck on the whole die,
+  and on flow 18's GDS it found markers of sign-off's 18 stock rules only
+  (38 minutes; `runs/flow_18_drc_whole_die.rst`). Three limits remain. The
+  deck's latch-up rule (`ACTIVE.LUP.1`) did not finish on the whole die in
+  deep or flat mode, so a tap distance check stands in for it. 255 of the
+  267 statements run in KLayout's tiled flat mode, which equals the whole
+  die's result only when each marker depends on shapes within the 3 um
+  tile margin; `scripts/drc_deck_split.py` judges that from the distances
+  written in each statement, an argument and not a proof, and sends the
+  12 others to a deep run. Compared with deep runs of 96 of the tiled
+  statements, the tiled run found the same markers (one cut in two and two
+  more at a tile edge); the other 159 were not compared. The target joined
+  `make signoff` after flow 18, so no `make signoff` run has yet included
+  it.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
