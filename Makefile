@@ -4,7 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci ci-function model-test unit-test unit-mutants unit-equiv views-test bench-signoff signoff views drc-windows \
-  drc-whole-die drc-whole-die-reports drc-whole-die-bad
+  drc-whole-die drc-whole-die-reports drc-whole-die-bad drc-mode-compare drc-mode-compare-reports \
+  drc-mode-compare-bad
 
 all: ci
 
@@ -152,6 +153,51 @@ drc-whole-die: drc-whole-die-reports drc-whole-die-bad
 	$(PYTHON_EXE) scripts/drc_whole_die.py --gds $(DRC_GDS) $(foreach k,$(DRC_PART_NUMBERS),--report $(DRC_WHOLE)/part$(k).lyrdb) \
 	  --report $(DRC_WHOLE)/latchup.lyrdb $(DRC_STOCK) --windows $(DRC_UNSAMPLED) \
 	  | tee $(DRC_WHOLE)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The tiled parts of drc-whole-die against the same statements in the deck's
+# deep mode, on a clip of the routed GDS (DRC_CLIP, um) small enough for
+# deep mode to finish (scripts/drc_mode_compare.py); the runs are kept while
+# the content of the clip, the deck, the split script and the settings is
+# unchanged. Its bad input first (drc-mode-compare-bad).
+DRC_COMPARE = build/drc_mode_compare
+DRC_CLIP ?= 30 30 90 90
+DRC_COMPARE_PARTS = $(shell seq 0 $$(($(DRC_PARTS) - 1)))
+drc-mode-compare-reports:
+	@mkdir -p $(DRC_COMPARE)
+	$(PYTHON_EXE) scripts/drc_mode_compare.py clip $(DRC_GDS) $(DRC_COMPARE)/clip.gds $(DRC_CLIP)
+	key=$$( (cat $(DRC_COMPARE)/clip.gds $(DRC_DECK) scripts/drc_deck_split.py; \
+	  echo $(DRC_PARTS) $(DRC_TILE) $(DRC_BORDER) $(DRC_THREADS)) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$(cat $(DRC_COMPARE)/key 2>/dev/null)" = "$$key" ]; then \
+	  echo "drc mode compare: reports of key $${key:0:12} kept"; exit 0; fi; \
+	rm -f $(DRC_COMPARE)/key $(DRC_COMPARE)/*.lyrdb $(DRC_COMPARE)/*.lydrc $(DRC_COMPARE)/*.log; \
+	grep -v 'ACTIVE\.LUP\.1' $(DRC_DECK) > $(DRC_COMPARE)/deck.lydrc || exit 1; \
+	$(PYTHON) scripts/drc_deck_split.py $(DRC_COMPARE)/deck.lydrc $(DRC_PARTS) $(DRC_COMPARE)/tiled \
+	  $(DRC_TILE) $(DRC_BORDER) $(DRC_THREADS) > $(DRC_COMPARE)/split.txt || exit 1; \
+	$(PYTHON) scripts/drc_deck_split.py $(DRC_COMPARE)/deck.lydrc $(DRC_PARTS) $(DRC_COMPARE)/deep \
+	  $(DRC_TILE) $(DRC_BORDER) $(DRC_THREADS) --all-deep >> $(DRC_COMPARE)/split.txt || exit 1; \
+	pids=""; \
+	for run in $(foreach k,$(DRC_COMPARE_PARTS),tiled$(k) deep$(k)); do \
+	  klayout -zz -rd in_gds=$(abspath $(DRC_COMPARE))/clip.gds -rd report_file=$(abspath $(DRC_COMPARE))/$$run.lyrdb \
+	    -r $(DRC_COMPARE)/$$run.lydrc > $(DRC_COMPARE)/$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then echo "drc mode compare: FAIL a run stopped"; exit 1; fi; \
+	echo $$key > $(DRC_COMPARE)/key
+
+drc-mode-compare: drc-mode-compare-reports drc-mode-compare-bad
+	$(PYTHON_EXE) scripts/drc_mode_compare.py compare --gds $(DRC_COMPARE)/clip.gds \
+	  --deep $(foreach k,$(DRC_COMPARE_PARTS),$(DRC_COMPARE)/deep$(k).lyrdb) \
+	  --tiled $(foreach k,$(DRC_COMPARE_PARTS),$(DRC_COMPARE)/tiled$(k).lyrdb) \
+	  | tee $(DRC_COMPARE)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The comparison with the markers of one rule taken out of the first tiled
+# report must fail (seconds, once the reports exist).
+drc-mode-compare-bad: drc-mode-compare-reports
+	@mkdir -p $(DRC_COMPARE)/bad
+	$(PYTHON_EXE) tests/cases/ownchecks/drc_drop_marker.py $(DRC_COMPARE)/tiled0.lyrdb $(DRC_COMPARE)/bad/tiled0.lyrdb
+	$(call expect_failure,drc-mode-compare-bad,$(PYTHON_EXE) scripts/drc_mode_compare.py compare \
+	  --gds $(DRC_COMPARE)/clip.gds --deep $(foreach k,$(DRC_COMPARE_PARTS),$(DRC_COMPARE)/deep$(k).lyrdb) \
+	  --tiled $(DRC_COMPARE)/bad/tiled0.lyrdb $(foreach k,$(wordlist 2,99,$(DRC_COMPARE_PARTS)),$(DRC_COMPARE)/tiled$(k).lyrdb),below the deep run)
 
 # The tap distance check on a clip with most taps taken out, the judge on a
 # report without markers, and the judge on a report whose categories carry

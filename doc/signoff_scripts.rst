@@ -270,8 +270,15 @@ as one flat tile.
   ``M4.S.4`` to ``M7.S.4`` notch rules, and six width rules that sum a
   list of lengths); the widest reach of a tiled statement is 2.75 um. The
   reach is read from the text, not from KLayout's operations, so it is an
-  argument and not a proof; the flow 18 whole-die record compares the
-  tiled runs with the deep runs of the same statements;
+  argument and not a proof. ``make drc-mode-compare`` tests it: it runs
+  the same tiled parts, and the same statements in deep mode, on a clip
+  of the routed GDS (``DRC_CLIP``, from (30, 30) to (90, 90) um) small
+  enough for deep mode to finish, and ``scripts/drc_mode_compare.py``
+  fails when a deep marker is missing from the tiled run (a marker of the
+  top cell by its text or box, a marker inside a cell by the count of the
+  clip's instances of that cell and orientation), or when the runs
+  declare different rules. Its bad input (``make drc-mode-compare-bad``)
+  takes the markers of one rule out of the first tiled report;
 - ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
   tap by 30 um, keeps every grown tap a shape of its own, and flags every
   transistor's active shape that touches none of them. The script's

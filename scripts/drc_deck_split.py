@@ -36,7 +36,11 @@ parentheses on its own line (it could not then be blanked alone), when the
 loop is not found exactly once, or when any rule statement would land in no
 part or in two. It prints the statements of each part.
 
-Usage: python3 scripts/drc_deck_split.py DECK.lydrc PARTS OUT_PREFIX TILE BORDER THREADS
+With --all-deep it writes the same parts but leaves every one in the deck's
+deep mode, so that each tiled part can be compared with a deep run of the
+same statements (scripts/drc_mode_compare.py).
+
+Usage: python3 scripts/drc_deck_split.py DECK.lydrc PARTS OUT_PREFIX TILE BORDER THREADS [--all-deep]
    (writes OUT_PREFIX0.lydrc ... OUT_PREFIX<PARTS>.lydrc; TILE and BORDER in um)
 """
 
@@ -67,7 +71,8 @@ def reach(line):
 
 
 def main():
-    if len(sys.argv) != 7:
+    all_deep = sys.argv[7:] == ["--all-deep"]
+    if len(sys.argv) != 7 + all_deep:
         sys.exit(__doc__.rsplit("Usage:", 1)[1].strip())
     deck, parts, prefix = sys.argv[1], int(sys.argv[2]), sys.argv[3]
     tile, border, threads = float(sys.argv[4]), float(sys.argv[5]), int(sys.argv[6])
@@ -133,7 +138,7 @@ def main():
                 out.append("")
             elif i == loop[0] and part != 0:
                 out.append(line.replace("all_drawing.each", "[].each", 1))
-            elif part < parts and i in setting.values():
+            elif part < parts and not all_deep and i in setting.values():
                 end = "\r" if line.endswith("\r") else ""
                 out.append({setting["tiles"]: f"tiles({tile}.um)",
                             setting["tile_borders"]: f"tile_borders({border}.um)",
@@ -145,7 +150,8 @@ def main():
         with open(path, "w", newline="") as handle:
             handle.write(head + "<text>" + "\n".join(out) + "</text>" + tail)
         count = sum(1 for i in rules if owner[i] == part)
-        mode = "deep" if part == parts else f"tiled flat, {tile} um tiles, {border} um border, {threads} threads"
+        mode = ("deep" if part == parts or all_deep
+                else f"tiled flat, {tile} um tiles, {border} um border, {threads} threads")
         print(f"deck split: {path} holds {count} of {len(rules)} rule statements ({mode})"
               + (" and the per-layer loop" if part == 0 else ""))
     print(f"deck split: widest reach of a tiled statement {widest:.3f} um "
