@@ -268,6 +268,55 @@ the tiled run adds and which lie in stock rules. No marker of the deep run
 is missing from the tiled run. The 159 other tiled statements have no
 deep result on the whole die to compare with.
 
+Tiled against deep on a clip
+----------------------------
+
+To compare the other statements too, ``make drc-mode-compare`` (commit
+6d95914, on cores 8 to 14 beside flow 19) clipped flow 18's GDS to
+the box from (30, 30) to (90, 90) um (``scripts/drc_mode_compare.py
+clip``, cells kept as cells; the clip cuts cells at its edges, which
+gives markers of many rules), split the deck as ``make drc-whole-die``
+does, and ran the three tiled parts and the same three parts in deep
+mode (``drc_deck_split.py --all-deep``) side by side: 25 min 16 s in
+all, the slowest deep part 1,382 s by KLayout's figure. The 12 statements
+of the deep part are deep in both runs and were not compared.
+``drc_mode_compare.py compare`` counts, per rule, the deep run's markers
+of the top cell and its markers inside cells times the clip's instances
+of that cell in that orientation, and the tiled run's markers; each deep
+marker of the top cell must be found by its text or box among the tiled
+markers of its rule, and no rule may have fewer tiled markers than deep
+ones. Its output (``build/drc_mode_compare/summary.txt``), shortened::
+
+    drc mode compare: 245 rules declared by the deep run, 245 by the tiled run
+      rule                  deep top   cells   tiled  not found
+      ACTIVE.AUX.1_edges           0     716     718  0
+      GATE.W.1                     4       0      12  0
+      GCUT.AUX.2                1389      69    1458  0
+      LIG.GATE.AUX.1            1336     320    1656  0
+      M1.S.2                     155    1986    2141  0
+      M1.W.1                      97     187     285  0
+      M4.S.5                     512       0     512  0
+      NSELECT.ACTIVE.EN.1        324       0     324  0
+      V1.M1.EN.1                   3     234     237  0
+      V1.S.4                     339       7     346  0
+      V4.M5.AUX.2                  0    9768    9768  0
+      V5.M6.AUX.2                  0    1554    1598  0
+      V7.M8.AUX.2                  0   20412   20412  0
+      WELL.GATE.EX.2            2224       0    2230  0
+      ...
+    drc mode compare: PASS, every deep marker is found in the tiled run
+
+67 rules have markers on the clip; in every one the tiled run finds each
+deep marker of the top cell and at least as many markers in all, and in
+53 the counts are equal. The tiled run's extra markers (such as 8 more
+``GATE.W.1`` and 44 more ``V5.M6.AUX.2``) are the pieces that tile edges
+cut or add, which add markers and hide none. A marker inside a cell is
+compared by count, not by place, so an extra marker at a tile edge could
+in principle balance a missing one elsewhere in the same rule. Its bad
+input, the first tiled report without its 4,884 ``V2.M3.AUX.2`` markers
+(``tests/cases/ownchecks/drc_drop_marker.py``), made it fail (``make
+drc-mode-compare-bad``: ``0 tiled markers, below the deep run's 4884``).
+
 What was not checked
 --------------------
 
@@ -276,8 +325,10 @@ the tap distance check stands for them. 255 of the deck's 267 statements
 ran in tiled flat mode, which gives the whole die's result when every
 shape that decides a marker lies within the 3 um margin of its tile. The
 split script judges that from the distances written in each statement,
-which is an argument, not a proof; it held for the 96 tiled statements
-compared with the deep run above, and the other 159 have no deep result.
+which is an argument, not a proof. It held for the 96 tiled statements
+compared with the deep run on the whole die, and for all 255 on a clip of
+60 x 60 um, in 67 rules with markers there; a rule without a marker on the
+clip tests nothing, and the clip is not the whole die.
 A polygon selected by its interaction with another layer (such as
 ``active.interacting(gate)``) could in principle lose its partner beyond
 the margin; the statements of that kind select transistor shapes, which

@@ -121,7 +121,9 @@ drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
 in three tiled parts and one deep part side by side, the tap distance check
 in its place, and every marker judged against the stock rules of
 sign-off's run; its bad inputs first, `make drc-whole-die-bad`; 38 minutes
-on flow 18's GDS; part of `make signoff` since flow 18), `make own-signoff`
+on flow 18's GDS; part of `make signoff` since flow 18), `make
+drc-mode-compare` (the tiled parts against the same statements in deep
+mode on a 60 x 60 um clip, 25 minutes; not part of `make signoff`), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
 scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
 SDC a mode into `build/views`; the Liberty views get the die's area and
@@ -172,10 +174,12 @@ Open:
   tile margin; `scripts/drc_deck_split.py` judges that from the distances
   written in each statement, an argument and not a proof, and sends the
   12 others to a deep run. Compared with deep runs of 96 of the tiled
-  statements, the tiled run found the same markers (one cut in two and two
-  more at a tile edge); the other 159 were not compared. The target joined
-  `make signoff` after flow 18, so no `make signoff` run has yet included
-  it.
+  statements on the whole die, the tiled run found the same markers (one
+  cut in two and two more at a tile edge); all 255 were compared on a
+  60 x 60 um clip by `make drc-mode-compare`, where the tiled run found
+  every deep marker in the 67 rules with markers, but a rule without a
+  marker there tests nothing and the clip is not the whole die. The
+  target joined `make signoff` after flow 18.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
