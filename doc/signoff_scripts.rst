@@ -256,7 +256,9 @@ as one flat tile.
   (4) tiles at a time, and one more copy in the deck's own deep mode. Each
   copy keeps every line that is not a rule statement and its share of the
   rule statements, and blanks the others, so the union of their reports is
-  the deck's report; the per-layer grid and angle loop runs in part 0 only.
+  the deck's report; the per-layer grid and angle loop goes to part 0
+  only (it lies in the deck's ``if OFFGRID`` block, which the deck turns
+  off).
 
   A tile's markers are the whole die's markers inside it when every shape
   that decides them lies within the margin. The script takes a line's
@@ -278,7 +280,10 @@ as one flat tile.
   top cell by its text or box, a marker inside a cell by the count of the
   clip's instances of that cell and orientation), or when the runs
   declare different rules. Its bad input (``make drc-mode-compare-bad``)
-  takes the markers of one rule out of the first tiled report;
+  takes the markers of one rule out of the first tiled report. On flow
+  18's GDS it passed in 25 minutes, with every deep marker found in the 67
+  rules that have markers on the clip (flow 18 whole-die record). It is
+  not part of ``make signoff``;
 - ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
   tap by 30 um, keeps every grown tap a shape of its own, and flags every
   transistor's active shape that touches none of them. The script's
@@ -298,7 +303,9 @@ rule, a map of the windows with the markers in each, and the markers in
 each window that no sample held (``DRC_UNSAMPLED`` in the ``Makefile``).
 The runs are kept while the content of the GDS, the deck, the split
 script, the part count, tile, margin and thread count and
-``drc_latchup.drc`` is unchanged.
+``drc_latchup.drc`` is unchanged. ``make signoff`` runs ``make
+drc-whole-die`` after the own scripts, since the judge takes its stock
+rules from sign-off's run; on flow 18's GDS it took 38 minutes.
 
 ``make drc-whole-die-bad`` runs first. ``drc_latchup.drc`` must flag the
 clip that ``tests/cases/ownchecks/no_taps.py`` writes (the routed GDS
@@ -310,7 +317,7 @@ and on ``tests/cases/ownchecks/drc_blank_name.lyrdb``, whose categories
 are named with blanks and give their rule only in the description, as the
 deck's ``M1.S.2`` statement writes it, one of them a rule that is not a
 stock rule (``markers of rule M3.S.1``).
-On flow 18's GDS both failed as expected: the clip held 110 p-type and 109
+On flow 18's GDS all three failed as expected: the clip held 110 p-type and 109
 n-type taps west of the cut and gave 20,827 ``LATCHUP.N`` and 22,288
 ``LATCHUP.P`` markers, the first at x = 136.99 um with its nearest tap
 30.56 um away. KLayout resolves a relative report path against the GDS's
