@@ -190,6 +190,15 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router and the kit's deck)
      - 10,735
+   * - :doc:`flow_19_signoff_whole_die`
+     - the same as flow 17
+     - flow 17's layout again by ``make signoff`` with the whole-die DRC
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (router; the kit's deck on the whole die, stock markers only)
+     - 10,735
 
 Sign-off runs: :doc:`signoff_01_function` (the function groups before
 layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
@@ -209,7 +218,9 @@ group alone on the samples of seeds 61 to 133 and 141 to 150 of flow 18 is in
 the same record. The drc group alone on the samples of seeds 2 to
 60 of flow 17 is also in the flow 17 record, :doc:`flow_18_drc_whole_die`
 holds the samples of seeds 151 to 154 and the runs of the flow's deck and
-of the tap distance check on flow 18's whole GDS, :doc:`flow_17_trim_trial`
+of the tap distance check on flow 18's whole GDS, sign-off 19 (flow 19,
+SIGNOFF PASS) ran inside ``make signoff`` and is described in the flow 19
+record, :doc:`flow_17_trim_trial`
 is a trial of the ECO stage's clock trim on flow 17's ECO database, and
 again on flow 18's after commit 31ff5e8 made the stage take a trim out
 that does not help, and

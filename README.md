@@ -17,8 +17,13 @@ sign-off 15 on the same layout and sign-off 16 with the release bars
 is the same `make signoff` on a replaced machine, at commit 31ff5e8. It
 built the same layout (the same picture, byte for byte, and the same
 figures) and passed its own sign-off (sign-off 17) and the release bars
-(sign-off 18), as described in `runs/flow_18_new_machine.rst`. What sign-off
-left unchecked is listed under Status.
+(sign-off 18), as described in `runs/flow_18_new_machine.rst`. Flow 19 is
+`make signoff` at commit 4d90e0d, which added the kit's DRC deck on the
+whole die to it: the same layout again (the GDS differs from flow 18's
+only in its record dates), SIGNOFF PASS (sign-off 19, with its lock check
+not applicable in that clone), all own scripts passing, and the whole-die
+DRC with markers of the stock rules only (`runs/flow_19_signoff_whole_die.rst`).
+What sign-off left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
@@ -68,7 +73,7 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on; run on the whole die without its latch-up rule (255 of its 267 statements in tiled flat mode, 12 in its deep mode), it finds markers of the same 18 stock rules only; the tap distance check that stands for the latch-up rule finds no transistor without a tap within 30 um | sign-off routing and drc, sign-off 15; `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) | met, but for the deck's own latch-up rule, which did not finish on the whole die |
+| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on; run on the whole die without its latch-up rule (255 of its 267 statements in tiled flat mode, 12 in its deep mode), it finds markers of the same 18 stock rules only; the tap distance check that stands for the latch-up rule finds no transistor without a tap within 30 um | sign-off routing and drc, sign-off 15; `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and inside `make signoff` on flow 19 | met, but for the deck's own latch-up rule, which did not finish on the whole die |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -121,7 +126,7 @@ drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
 in three tiled parts and one deep part side by side, the tap distance check
 in its place, and every marker judged against the stock rules of
 sign-off's run; its bad inputs first, `make drc-whole-die-bad`; 38 minutes
-on flow 18's GDS; part of `make signoff` since flow 18), `make
+on flow 18's GDS; part of `make signoff` since commit 4d90e0d), `make
 drc-mode-compare` (the tiled parts against the same statements in deep
 mode on a 60 x 60 um clip, 25 minutes; not part of `make signoff`), `make own-signoff`
 (the project's own sign-off scripts, described in *Alshain-MARG own sign-off
@@ -149,7 +154,8 @@ Closed:
   views`), checked against each other and the LEF
   (`runs/flow_17_views.rst`).
 - `make signoff` from a clean checkout in 2 h 14 min on eight cores (flow
-  18) and 2 h 31 min (flow 17).
+  18) and 2 h 31 min (flow 17); with the whole-die DRC, 3 h 45 min
+  (flow 19, with CI and other runs beside it).
 - SIGNOFF PASS on flow 17 (sign-offs 14 to 16) and flow 18 (sign-offs 17
   and 18), and before the RTL change on flows 14 and 15 (sign-offs 09 to
   12), with every own script passing. Setup, hold, slew, capacitance, port
@@ -179,7 +185,8 @@ Open:
   60 x 60 um clip by `make drc-mode-compare`, where the tiled run found
   every deep marker in the 67 rules with markers, but a rule without a
   marker there tests nothing and the clip is not the whole die. The
-  target joined `make signoff` after flow 18.
+  target is part of `make signoff` since commit 4d90e0d, and flow 19 ran
+  it there with the same result.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
