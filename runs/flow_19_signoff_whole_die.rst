@@ -36,9 +36,10 @@ other and the LEF passed.
 
 Global routing ended with no overflow (0 / 0 / 0 in the final congestion
 report, after 13 extra iterations), and the detailed route with 0
-violations. The ECO log is flow 18's line for line: the same figures
-before, the same two tree buffers copied, 34 new, resized or moved cells,
-and a clean incremental route.
+violations. The ECO's summary lines are those in the flow 18 record: the
+same figures before (setup +0.19 ps slow, hold -2.13 ps fast, 79 slew
+violations, 120.5 ps of spread), the same two tree buffers copied, 34
+new, resized or moved cells, and a clean incremental route.
 
 The GDS is 112,498,328 bytes like flow 18's, and differs from it in 1,344
 bytes, all inside the dates of its 168 BGNLIB and BGNSTR records: with
