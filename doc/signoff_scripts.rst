@@ -232,64 +232,68 @@ database in place of the GDS (another digest).
 Whole die
 ---------
 
-The flow's own DRC step runs the kit's deck on the whole die. On flow 18 it
-was stopped after 57 minutes, 36 of them on one latch-up rule
-(``ACTIVE.LUP.1``) with its memory still growing past 23 GB (flow 18
-record). That rule grows the active area of every transistor by 30 um,
-merges the grown shapes into one polygon that spans the die, and keeps
-what touches no tap; the interaction test against that polygon did not
-finish in the deck's deep mode nor, in a later trial, with the whole die
-as one flat tile.
+The flow's own DRC step runs the kit's deck on the whole die, and on flow
+18 we stopped it after 57 minutes, 36 of them on the latch-up rule
+(``ACTIVE.LUP.1``) with its memory past 23 GB
+(``runs/flow_18_new_machine.rst``). That rule grows the active area of
+every transistor by 30 um, merges the grown shapes and keeps each merged
+shape that touches no tap. As we read it, the merge leaves a few shapes
+as large as the die, and the interaction test against them did not finish
+in the deck's deep mode, nor in a later trial with the whole die as one
+flat tile. In deep mode the deck without that rule, run whole, had reached
+only 320 of its 543 lines after 3 h 20 min on little more than one core.
+Split into five parts run side by side, one part spent over 50 minutes on
+a via enclosure statement (``V1.M2.AUX.2``) and two others were still on
+such statements (``runs/flow_18_drc_whole_die.rst``).
 
-``make drc-whole-die`` therefore runs two things side by side:
+``make drc-whole-die`` therefore runs the deck in two modes and replaces
+the latch-up rule, all side by side.
 
-- ``build/drc_whole_die/asap7_no_latchup.lydrc``, a copy of the flow's
-  deck made at run time without its two ``ACTIVE.LUP.1`` lines (the target
-  fails unless it finds exactly two), run with ``klayout -zz`` as the flow
-  runs it. In the deck's deep mode, run whole, it used little more than one
-  core and had reached only 320 of its 543 lines after 3 h 20 min; split
-  into five parts that ran side by side, three parts spent over 50 minutes
-  on a single via enclosure statement (flow 18 whole-die record). So
-  ``scripts/drc_deck_split.py`` writes ``DRC_PARTS`` (3) copies that run in
-  KLayout's tiled flat mode, the die cut into ``DRC_TILE`` (30) um tiles
-  that are each read with a ``DRC_BORDER`` (3) um margin, ``DRC_THREADS``
-  (4) tiles at a time, and one more copy in the deck's own deep mode. Each
-  copy keeps every line that is not a rule statement and its share of the
-  rule statements, and blanks the others, so the union of their reports is
-  the deck's report; the per-layer grid and angle loop goes to part 0
-  only (it lies in the deck's ``if OFFGRID`` block, which the deck turns
-  off).
+The deck is copied at run time without its two ``ACTIVE.LUP.1`` lines
+(``build/drc_whole_die/asap7_no_latchup.lydrc``; the target fails unless
+it finds exactly two). ``scripts/drc_deck_split.py`` writes ``DRC_PARTS``
+(3) copies of it that run in KLayout's tiled flat mode, with the die cut
+into ``DRC_TILE`` (30) um tiles, each read with a ``DRC_BORDER`` (3) um
+margin, ``DRC_THREADS`` (4) tiles at a time. One more copy runs in the
+deck's own deep mode. Each copy keeps every line that is not a rule
+statement, plus its share of the rule statements, and blanks the others,
+so the union of their reports is the deck's report. The per-layer grid and
+angle loop goes to part 0 only, inside the deck's ``if OFFGRID`` block,
+which the deck turns off. Every copy runs with ``klayout -zz``, as the
+flow runs the deck.
 
-  A tile's markers are the whole die's markers inside it when every shape
-  that decides them lies within the margin. The script takes a line's
-  reach as the sum of the distances written in it, and sends to the deep
-  copy each statement whose reach, plus the largest reach of a line that
-  is not a rule statement (a derived layer), is over the margin, and each
-  statement that counts a polygon's holes or measures notches, which no
-  distance bounds: a notch is a space within one polygon, and a polygon
-  that leaves the tile and comes back is two polygons inside it. On the
-  kit's deck that is 12 statements (``GATE.AUX.2``, ``ACTIVE.AUX.3``, the
-  ``M4.S.4`` to ``M7.S.4`` notch rules, and six width rules that sum a
-  list of lengths); the widest reach of a tiled statement is 2.75 um. The
-  reach is read from the text, not from KLayout's operations, so it is an
-  argument and not a proof. ``make drc-mode-compare`` tests it: it runs
-  the same tiled parts, and the same statements in deep mode, on a clip
-  of the routed GDS (``DRC_CLIP``, from (30, 30) to (90, 90) um) small
-  enough for deep mode to finish, and ``scripts/drc_mode_compare.py``
-  fails when a deep marker is missing from the tiled run (a marker of the
-  top cell by its text or box, a marker inside a cell by the count of the
-  clip's instances of that cell and orientation), or when the runs
-  declare different rules. Its bad input (``make drc-mode-compare-bad``)
-  takes the markers of one rule out of the first tiled report. On flow
-  18's GDS it passed in 25 minutes, with every deep marker found in the 67
-  rules that have markers on the clip (flow 18 whole-die record). It is
-  not part of ``make signoff``;
-- ``scripts/drc_latchup.drc`` in place of the latch-up rule. It grows each
-  tap by 30 um, keeps every grown tap a shape of its own, and flags every
-  transistor's active shape that touches none of them. The script's
-  header gives the argument that an empty result means an empty result of
-  the deck's rule; the check is stricter than that rule. It stops when it
-  finds no shape of any of its four inputs.
+A tile's markers are the whole die's markers inside it when every shape
+that decides them lies within the margin. The split script takes a line's
+reach as the sum of the distances written in it. A statement goes to the
+deep copy when its reach, plus the largest reach of a derived layer it
+uses, is over the margin, or when it counts a polygon's holes or measures
+notches. No distance bounds those two, because a polygon that leaves the
+tile and comes back is two polygons inside the tile. On the kit's deck 12
+statements go to the deep copy (``GATE.AUX.2``, ``ACTIVE.AUX.3``, the
+``M4.S.4`` to ``M7.S.4`` notch rules, and six width rules that sum a list
+of lengths), and the widest reach of a tiled statement is 2.75 um. The
+reach is read from the text and not from KLayout's operations, so it is
+an argument and not a proof.
+
+``make drc-mode-compare`` tests that argument. It runs the same tiled
+parts, and the same statements in deep mode, on a clip of the routed GDS
+small enough for deep mode to finish (``DRC_CLIP``, from (30, 30) to (90,
+90) um). ``scripts/drc_mode_compare.py`` fails when a deep marker is
+missing from the tiled run, or when the two runs declare different rules.
+A marker of the top cell is matched by its text or box, and a marker
+inside a cell by the count of the clip's instances of that cell and
+orientation. Its bad input (``make drc-mode-compare-bad``) takes the
+markers of one rule out of the first tiled report. On flow 18's GDS it
+passed in 25 minutes, with every deep marker found in the 67 rules that
+have markers on the clip (``runs/flow_18_drc_whole_die.rst``). It is not
+part of ``make signoff``.
+
+``scripts/drc_latchup.drc`` stands in for the latch-up rule. It grows each
+tap by 30 um, keeps every grown tap a shape of its own, and flags every
+transistor's active shape that touches none of them. The script's header
+gives the argument that an empty result means an empty result of the
+deck's rule, so the check is stricter than that rule. It stops when it
+finds no shape of any of its four inputs.
 
 ``scripts/drc_whole_die.py`` then reads all the report databases. It takes
 as stock rules those of the markers in ``build/signoff/marg/drc/violations.txt``,
@@ -305,7 +309,9 @@ The runs are kept while the content of the GDS, the deck, the split
 script, the part count, tile, margin and thread count and
 ``drc_latchup.drc`` is unchanged. ``make signoff`` runs ``make
 drc-whole-die`` after the own scripts, since the judge takes its stock
-rules from sign-off's run; on flow 18's GDS it took 38 minutes.
+rules from sign-off's run. On flow 18's GDS it took 38 minutes on the
+whole machine, and inside flow 19's ``make signoff`` 58 minutes
+(``runs/flow_19_signoff_whole_die.rst``).
 
 ``make drc-whole-die-bad`` runs first. ``drc_latchup.drc`` must flag the
 clip that ``tests/cases/ownchecks/no_taps.py`` writes (the routed GDS
@@ -331,7 +337,8 @@ Bad inputs
 ``make ownchecks-bad`` runs each script on a bad input and passes only
 when the script fails with the expected reason. The bad databases and
 netlists are made from ``build/flow/placed.odb`` by the scripts in
-``tests/cases/ownchecks/``, whose ``README.rst`` lists them.
+``tests/cases/ownchecks/``, whose page *Bad inputs for the own sign-off scripts*
+lists them.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +382,8 @@ Status
 All nine checks of ``make own-signoff`` passed on flow 17's routed
 database, in the ``make signoff`` run of that flow (commit ba273ef), and
 again with the same figures on flow 18 (commit 31ff5e8, on a replaced
-machine):
+machine) and flow 19 (commit 4d90e0d). The shift cycle count below was
+read from flow 19's scan flush testbench:
 
 .. list-table::
    :header-rows: 1
@@ -419,5 +427,6 @@ machine):
      - pass
 
 ``drc_windows.py`` is not part of ``make own-signoff``. Its result on flow
-15 is in the record of sign-off 13, on flow 17 in the flow 17 record, and
-on flow 18 in the flow 18 record.
+15 is in ``runs/signoff_13_drc_samples.rst``, on flow 17 in
+``runs/flow_17_crow_last.rst``, and on flow 18 in
+``runs/flow_18_new_machine.rst`` and ``runs/flow_18_drc_whole_die.rst``.

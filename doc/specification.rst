@@ -386,7 +386,7 @@ Clocks, resets and modes
      - Notes
    * - core_clk
      - 1.111 ns
-     - setup at SS 0.63 V 100 C, hold at SS and FF
+     - setup at SS 0.63 V 100 C, hold at SS and at FF 0.77 V 0 C
    * - apb_clk
      - 10 ns
      - asynchronous to core_clk
@@ -428,7 +428,9 @@ view is typical only. The modes are ``func`` and ``shift``. In ``shift``
      - bounded by set_max_delay
      -
 
-Budgets count from the mean clock arrival at the port registers. Every
+Budgets count from the clock arrival at one reference register, the one
+whose arrival is nearest the mean over all of the clock's registers
+(macros excluded). Every
 crossing between the clocks is bounded by a maximum delay of at most
 1.0 ns with no hold check.
 
@@ -507,7 +509,7 @@ about 45 ps before its macro, so no early macro clock fits inside the
 80 ps (flow 09 measured 386 ps with the gates moved up the tree).
 
 *Die.* The macros take 10,065 um2 (seven of 16.72 x 84 um and one of
-8.36 x 28 um). The plan allowed 6,600 to 8,000 um2 of standard cells with
+8.36 x 28 um). We first estimated 6,600 to 8,000 um2 of standard cells with
 scan. The synthesis of the frozen RTL gives 9,452 um2, and with the scan
 swap (762 um2) and taps (106 um2) the cells need about 10,320 um2. At 52%
 utilization over the core less the 900 um2 keep-out, the core must be
@@ -543,8 +545,9 @@ since they would get no tap.
 
 A 30 x 30 um keep-out in the northeast corner is reserved for the SoC's
 process and thermal monitor. It has a placement blockage, routing
-blockages on M1 to M9 and no power grid. Signals route on M1 to M7, and
-M8 and M9 carry only power.
+blockages on M1 to M9 and no power grid. Signals may use M1 to M7, and
+M8 and M9 carry only power. The router takes M2 to M7, since M1 holds the
+cells' own pins and the rails.
 
 The core_clk tree is built from a root between a VDD and a VSS bump site.
 Skew across every core_clk sink, macros and clock gates included, must be

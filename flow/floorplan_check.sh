@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan and scan check of a placed marg database against the plan and the flow settings.
+# Floorplan and scan check of a placed marg database against the floorplan rules and the flow settings.
 # Usage: flow/floorplan_check.sh PLACED.odb
 #        flow/floorplan_check.sh --expect-failure CASE.tcl   (CASE.tcl breaks the placed database first)
 set -euo pipefail

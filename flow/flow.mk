@@ -43,6 +43,6 @@ ci-place:
 ci-floorplan-check: place
 	flow/floorplan_check.sh build/flow/placed.odb
 
-# The check must reject a placed design whose floorplan breaks the plan.
+# The check must reject a placed design whose floorplan breaks its rules.
 ci-floorplan-check-bad: place
 	flow/floorplan_check.sh --expect-failure tests/cases/floorplan_bad.tcl

@@ -92,7 +92,7 @@ the pin access of 87,600 cells crowd the tracks. We stopped the route
 because the tree has to be rebuilt in any case: the hold buffers are the
 cause to remove first (flow 06), by ordering the scan chains by clock-gate
 branch and by hanging the macros' clocks on the register tree. The route
-would also not have ended before this session did.
+would also not have ended in the time we had left for it.
 
 Not run: the final stage, GDS, extraction and every sign-off check that
 needs a routed layout. The global-routed database is kept in the build

@@ -143,7 +143,7 @@ its figures in ``runs/signoff.csv`` (``--record``)::
     PASS  rtl          7 of 7 items passed, 761 s
     SIGNOFF OPEN marg (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The shift-mode slew items repeat the functional ones. All nine own scripts
+The shift-mode slew items repeat the functional ones. All nine own checks
 passed on this layout (``make own-signoff``), and the hand-off views were
 written from it (``flow/views.sh``).
 

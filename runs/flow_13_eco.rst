@@ -63,7 +63,7 @@ The whole sign-off ran on the result and recorded its figures in
 
 Setup is met at every corner in both modes, and slack failed only on the
 pending row that still named the old miss; the row is now removed. All
-nine own scripts passed (``make own-signoff``), and the views were written
+nine own checks passed (``make own-signoff``), and the views were written
 (``flow/views.sh``).
 
 .. list-table::

@@ -81,7 +81,7 @@ nothing open. The whole sign-off then passed and recorded its figures in
      - 53.06% / 4.31%
      - 53.06% / 4.32%
 
-All nine own scripts passed on this layout (``make own-signoff``): the scan
+All nine own checks passed on this layout (``make own-signoff``): the scan
 flush through 17 chains and 10,442 flops, no unknown control output in
 1,799 samples on the RTL and the final netlist, and the figures above. The
 drop maps at 1.25 times the power-virus power are ``flow_14_ir_vdd.png``

@@ -33,7 +33,7 @@ The final report read +9.50 ps of setup at SS, as in flow 14, and the picture
 of flow 15's GDS (``flow/gds_picture.py``) is byte for byte the same file as
 ``flow_14_routed.png``, so it is not committed again. Sign-off 10 gave SIGNOFF
 PASS with 29 checks passed, the record check among them, which holds the main
-figures within 2% of the ones that sign-off 09 wrote. All nine own scripts
+figures within 2% of the ones that sign-off 09 wrote. All nine own checks
 passed and the hand-off views were written.
 
 The two flip-flops whose scan-enable pins lost their access in the ECO's
@@ -154,7 +154,7 @@ testbench and passed. Its layout figures equal sign-off 09's, and
      - 22 of 22 in sign-off 10, 24 of 24 with the corners run in
        sign-off 11
 
-All nine own scripts passed again on this layout in commit 4e492d7's
+All nine own checks passed again on this layout in commit 4e492d7's
 checkout (``make own-signoff``).
 
 Sign-off 12 is ``signoff run --release`` on the same layout and checkout,

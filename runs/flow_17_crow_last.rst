@@ -68,7 +68,7 @@ Sign-off 14 is the run inside ``make signoff``::
     SIGNOFF PASS marg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The rtl check gave no note on random cycles and an empty ``points.txt``,
-and all nine own scripts passed.
+and all nine own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ on the loaded machine. It is equivalent: in the DGRAD region only bits 1
 and 0 of ``beat`` are read, and leaving the region clears ``beat``
 (*Alshain-MARG specification*, section "Verification").
 
-In the next session the mutants group ran alone on the same sources with
+Later the mutants group ran alone on the same sources with
 ``patience = 8`` in place of 2 (a trial in a work copy, not committed), and
 mutant 28 stayed a survivor: its analysis log reports no failing output in
 7 time frames and stops at its frame limit of 8, so a longer time-out does
@@ -160,9 +160,8 @@ DRC samples
 
 The drc group ran alone on flow 17's GDS (``signoff run signoff/marg.toml
 --only drc --seed N``, as ``make drc-windows`` runs it) for seeds 2 to 60,
-two seeds at a time: seeds 2 to 17 and 29 to 36 on seven and eight cores in
-one session, and seeds 18 to 28 and 37 to 60 on six cores each in the
-next, 483 to 547 s a seed. Every run passed with no marker beyond the stock
+two seeds at a time: seeds 2 to 17 and 29 to 36 on seven and eight cores first,
+and seeds 18 to 28 and 37 to 60 on six cores each afterwards, 483 to 547 s a seed. Every run passed with no marker beyond the stock
 ones. With the default sample the 60 samples cover 348 of the 432 windows,
 and 84 were in no sample (``scripts/drc_windows.py``, which fails while any
 window is in no sample)::

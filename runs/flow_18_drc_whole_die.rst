@@ -6,7 +6,7 @@ Purpose
 
 Sign-off's ``drc`` group runs the kit's deck on a sample of 87 of the
 die's 432 windows of about 10 um. With flow 17's samples and flow 18's, 47
-windows were still in no sample (flow 18 record). This record runs the
+windows were still in no sample (``runs/flow_18_new_machine.rst``). This record runs the
 flow's deck on flow 18's whole GDS (sha256 ``4b5f49343fc9``, the GDS that
 sign-off 17 read), on the machine and build folder of flow 18.
 
@@ -86,7 +86,7 @@ one core and 4 to 10 GB. Three took about half an hour each
 statement on via enclosure by metal (``V1.M1.EN.1``, line 320) had run
 for over 20 minutes when the run was stopped. After 3 h 20 min the
 first run had reached line 320 of the deck's 543, and both runs were
-stopped: neither could finish within this session, and their memory was
+stopped: neither could finish in the time left, and their memory was
 needed for the split below.
 
 ``scripts/drc_deck_split.py`` then wrote five copies of the same deck,
@@ -148,7 +148,7 @@ At 01:08 the other three parts were still running, at lines 320 and 321
 all on via enclosure statements. So the deck's rules in those parts (160
 of the 267 statements) had no result on the 47 windows, and the
 windows had only the router's own check for them. The three parts ended
-with that session, unfinished.
+unfinished when the machine was stopped.
 
 The deck in tiled flat mode
 ---------------------------

@@ -51,7 +51,7 @@ Its route of the changed nets alone finished clean, with no DRT-1231::
     eco: eco: incremental detailed route clean
 
 The clock trim, changed in commit 31ff5e8, runs only when no tree buffer
-is copied, so this ECO did not reach it (the fourth-last line above); its
+is copied, so this ECO did not reach it (the fifth-last line above); its
 trial is in ``runs/flow_17_trim_trial.rst``.
 
 The picture of flow 18's GDS (``flow/gds_picture.py`` at 900 pixels) is
@@ -84,7 +84,7 @@ control, 28 being the equivalent one), and the rtl check's
 its default sample of 87 of the 432 windows; no other drc sample was run
 on flow 18.
 
-All nine own scripts passed with flow 17's figures::
+All nine own checks passed with flow 17's figures::
 
     clock_skew: core_clk func slow: skew 74.4 ps, insertion 294.7 to 369.1 ps
     clock_skew: core_clk func fast: skew 56.1 ps, insertion 185.0 to 241.1 ps

@@ -36,7 +36,7 @@ other and the LEF passed.
 
 Global routing ended with no overflow (0 / 0 / 0 in the final congestion
 report, after 13 extra iterations), and the detailed route with 0
-violations. The ECO's summary lines are those in the flow 18 record: the
+violations. The ECO's summary lines are those in ``runs/flow_18_new_machine.rst``: the
 same figures before (setup +0.19 ps slow, hold -2.13 ps fast, 79 slew
 violations, 120.5 ps of spread), the same two tree buffers copied, 34
 new, resized or moved cells, and a clean incremental route.
@@ -65,11 +65,18 @@ to compare with, so it was not applicable, where flows 17 and 18 counted
 it among 29 passes; ``signoff lock`` in the project's own checkout gave
 ``LOCK PASS`` (0 of 1 locked files missing or changed) the same day. The
 record check found each of ``runs/signoff.csv``'s figures again. All nine
-own scripts passed with flow 17's and 18's figures (skew 74.4 ps at SS in
+own checks passed with flow 17's and 18's figures (skew 74.4 ps at SS in
 func, 56.1 at FF, 71.4 at SS in shift; drop 0.624% VDD and 0.746% VSS at
 1.0 times, 0.623% and 0.692% at the clock cells; SLVT 4.06% of 76,828
 cells; utilization 53.09%; 0 of 1,799 unknown samples; 10,442 flops in 17
 chains).
+
+Sign-off 19's report was later compared with that of sign-off 18 (flow
+18, with the release bars) by a few lines of Python, run here and not
+committed. The 100 figures are the same but the RTL simulation time (5.0 s
+against 4.3 s), and every item's text is the same but the report folder
+named in five items and the two lock items, which sign-off 19 did not
+have.
 
 The whole die
 -------------
@@ -91,7 +98,7 @@ judge passed::
     drc whole die: PASS, every marker lies in a stock rule
 
 Its summary (``build/drc_whole_die/summary.txt``) is byte for byte the one
-of flow 18's run in the flow 18 whole-die record: the same 18 stock rules,
+of flow 18's run in ``runs/flow_18_drc_whole_die.rst``: the same 18 stock rules,
 the same count in each, the same window map and the same markers in each
 of the 47 windows that no sample of sign-off's drc group held.
 
@@ -99,7 +106,7 @@ What was not checked
 --------------------
 
 The lock check of sign-off 19 did not run (above). The limits of the
-whole-die DRC are those of the flow 18 whole-die record: the deck's own
+whole-die DRC are those in ``runs/flow_18_drc_whole_die.rst``: the deck's own
 latch-up rule did not run, and the tiled mode rests on the reach
 argument and on the comparisons made there. ``make drc-mode-compare`` was
 not part of this run.

@@ -200,32 +200,67 @@ standard cell area at the stage reached, macros excluded.
      - 0 (router; the kit's deck on the whole die, stock markers only)
      - 10,735
 
-Sign-off runs: :doc:`signoff_01_function` (the function groups before
-layout) and :doc:`signoff_02_first_pass` (every check on flow 09b). Sign-off 03 (flow 10),
-sign-off 04 (flow 11), sign-offs 05 to 07 (flow 12), sign-off 08 (flow 13)
-sign-off 09 (flow 14, SIGNOFF PASS) and sign-offs 10 to 12 (flow 15,
-SIGNOFF PASS, sign-off 12 with the release bars) are described in the flow
-records. Sign-off 09 wrote
-``runs/signoff.csv``, and sign-off 11 wrote it again with the same figures.
-:doc:`signoff_13_drc_samples` is the drc group alone on 35 more window
-samples of flow 15. Sign-offs 14 to 16 (flow 17, SIGNOFF PASS) are described
-in the flow 17 record: sign-off 14 ran inside ``make signoff``, sign-off 15
-wrote ``runs/signoff.csv`` again with flow 17's figures, and sign-off 16
-applied the release bars. Sign-offs 17 and 18 (flow 18, SIGNOFF PASS) are
-described in the flow 18 record: sign-off 17 ran inside ``make signoff`` on
-a replaced machine, and sign-off 18 applied the release bars; the drc
-group alone on the samples of seeds 61 to 133 and 141 to 150 of flow 18 is in
-the same record. The drc group alone on the samples of seeds 2 to
-60 of flow 17 is also in the flow 17 record, :doc:`flow_18_drc_whole_die`
-holds the samples of seeds 151 to 154 and the runs of the flow's deck and
-of the tap distance check on flow 18's whole GDS, sign-off 19 (flow 19,
-SIGNOFF PASS) ran inside ``make signoff`` and is described in the flow 19
-record, :doc:`flow_17_trim_trial`
-is a trial of the ECO stage's clock trim on flow 17's ECO database, and
-again on flow 18's after commit 31ff5e8 made the stage take a trim out
-that does not help, and
-:doc:`flow_17_views` writes flow 17's Liberty views and LEF again with the
-finishing step and check of the Liberty views.
+The areas of flows 09b, 10 and 11 are sign-off's cell area of sign-offs
+02 to 04. Their reports were not kept, and sign-off 02's figure
+(10,789.4 um2) survives only in ``runs/signoff.csv`` as of commit 9110213.
+
+Sign-off runs are described as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Layout
+     - Record
+   * - 01
+     - none (the function groups before layout)
+     - :doc:`signoff_01_function`
+   * - 02
+     - flow 09b, every check
+     - :doc:`signoff_02_first_pass`
+   * - 03 and 04
+     - flows 10 and 11
+     - :doc:`flow_10_grid_route`, :doc:`flow_11_leaf_gates`
+   * - 05 to 07
+     - flow 12
+     - :doc:`flow_12_eco`
+   * - 08
+     - flow 13
+     - :doc:`flow_13_eco`
+   * - 09 (SIGNOFF PASS, wrote ``runs/signoff.csv``)
+     - flow 14
+     - :doc:`flow_14_signoff_pass`
+   * - 10 to 12 (SIGNOFF PASS, 11 wrote ``runs/signoff.csv`` again, 12 with the release bars)
+     - flow 15
+     - :doc:`flow_15_rebuild`
+   * - 13 (the drc group alone on 35 more samples)
+     - flow 15
+     - :doc:`signoff_13_drc_samples`
+   * - 14 to 16 (SIGNOFF PASS, 14 inside ``make signoff``, 15 wrote ``runs/signoff.csv`` again, 16 with the release bars)
+     - flow 17
+     - :doc:`flow_17_crow_last`
+   * - 17 and 18 (SIGNOFF PASS, 17 inside ``make signoff`` on a replaced machine, 18 with the release bars)
+     - flow 18
+     - :doc:`flow_18_new_machine`
+   * - 19 (SIGNOFF PASS, inside ``make signoff``)
+     - flow 19
+     - :doc:`flow_19_signoff_whole_die`
+
+Other records:
+
+- :doc:`sizing` sets the lane count from the first synthesis at two and
+  four lanes.
+- :doc:`flow_17_crow_last` also holds the drc group alone on the samples
+  of seeds 2 to 60 of flow 17, and :doc:`flow_18_new_machine` those of
+  seeds 61 to 133 and 141 to 150 of flow 18.
+- :doc:`flow_18_drc_whole_die` holds the samples of seeds 151 to 154, the
+  runs of the flow's deck and of the tap distance check on flow 18's
+  whole GDS, and the comparison of the deck's tiled and deep modes.
+- :doc:`flow_17_trim_trial` is a trial of the ECO stage's clock trim on
+  flow 17's ECO database, and again on flow 18's after commit 31ff5e8 made
+  the stage take out a trim that does not help.
+- :doc:`flow_17_views` writes flow 17's Liberty views and LEF again with
+  the finishing step and checks the Liberty views.
 
 RTL freeze was declared at commit 4bc301a with a die of 231.174 x 177.930
 um (core 229.014 x 175.770 um), and flow 09 routed that outline.
