@@ -21,7 +21,7 @@ Clocks
    * - ``core_clk``
      - 1.111 ns
      - functional clock of everything except the APB registers. Setup is
-       closed at SS 0.63 V 100 C, hold at SS and FF.
+       closed at SS 0.63 V 100 C, hold at SS and at FF 0.77 V 0 C.
    * - ``apb_clk``
      - 10 ns
      - APB and interrupt clock, asynchronous to ``core_clk``
@@ -91,8 +91,10 @@ therefore deliver ``m_axis_tready`` within its 555 ps budget.
      - 2.0 ns
      - BUFx2_ASAP7_75t_R, 10 fF
 
-Budgets are the time the SoC may use outside the block, counted from the
-mean clock arrival at the block's port registers. In scan shift every
+Budgets are the time the SoC may use outside the block. They count from
+the clock arrival at one reference register, the one whose arrival is
+nearest the mean over all of that clock's registers (macros excluded),
+as the hand-off SDC's ``-reference_pin`` names it. In scan shift every
 data port has 2.0 ns and a 10 fF load.
 
 APB and interrupt
@@ -167,9 +169,10 @@ This is the outline of the frozen RTL (core 229.014 x 175.770 um inside a
 A 30 x 30 um keep-out in the northeast corner (x from 201.174 to
 231.174 um, y from 147.930 to 177.930 um) is left for the SoC's process
 and thermal monitor. It holds no row, cell, pin, routing on M1 to M9 or
-power grid of the block. The block routes signals on M2 to M7, and M8 and
-M9 carry only its power mesh, so no layer is left for SoC routes over the
-block.
+power grid of the block, and the abstract has no obstruction there, so
+the SoC can place the monitor inside the block's outline and route to it.
+The block routes signals on M2 to M7, and M8 and M9 carry only its power
+mesh, so no layer is left for SoC routes over the rest of the block.
 
 Power
 -----
@@ -234,7 +237,13 @@ into ``build/views``. None is kept in the repository.
        outlines, as the kit's fakeram views have no layout
    * - ``marg.lef``
      - abstract with VDD and VSS pins on the M9 straps, signal pins on M4
-       (east and west) and M5 (south), obstructions on M1 to M9
+       (east and west) and M5 (south), and obstructions on M1 to M9 and on
+       the threshold-voltage implant layers over the whole outline but the
+       keep-out. OpenROAD's ``write_abstract_lef`` obstructs the whole
+       outline, so ``flow/views_lef.py`` cuts the keep-out out of every
+       obstruction and then checks that no pin or obstruction lies in it
+       and that the obstructions cover the rest of the outline on every
+       metal (``make views-test`` shows each check failing on a bad input)
    * - ``marg_slow.lib``, ``marg_fast.lib``
      - timing models of the functional mode, each written in an OpenROAD
        session of its own from the functional constraints with every port
@@ -273,23 +282,29 @@ LEF were written again from that layout with the finishing step above
 (``runs/flow_17_views.rst``). Flow 18, ``make signoff`` on a clean checkout
 of commit 31ff5e8 on a replaced machine, built the same layout and wrote
 every view again, and the checks of its Liberty views against each other
-and the LEF passed (``runs/flow_18_new_machine.rst``).
+and the LEF passed (``runs/flow_18_new_machine.rst``). Flow 19, the same
+at commit 4d90e0d, did so again (``runs/flow_19_signoff_whole_die.rst``).
 
 The scan ports have no arcs in the functional views, since that mode holds
-``test_mode`` and ``scan_en`` at 0; a parent that times scan uses the shift
-views.
+``test_mode`` and ``scan_en`` at 0, and a parent that times scan uses the
+shift views. ``test_mode`` has no arc in any view, because both modes hold
+it constant (0 in func, 1 in shift), so the SoC times it as a static
+signal of the test mode.
 
 Known limitations
 -----------------
 
-* Sign-off ran the kit's DRC deck on 60 samples of 87 of the die's 432
-  windows of flow 17 (sign-off 15 and ``make drc-windows``) and on 84 more
-  of flow 18, the same layout, which together cover 385 windows and found
-  nothing beyond the stock markers. The 47 others lie mostly over the
-  macros and the keep-out (40). The router's own check covers the whole
-  die and found no violation. The flow's DRC step on the whole die, with
-  the same deck, was stopped after 57 minutes, 36 of them and 23 GB on
-  one latch-up rule, and gave no result (``runs/flow_18_new_machine.rst``).
+* Sign-off's drc group runs the kit's DRC deck on a sample of 87 of the
+  die's 432 windows. ``make drc-whole-die`` runs the same deck on the whole
+  die, and on the layout of flows 18 and 19 it found markers of the 18
+  stock rules only (``runs/flow_18_drc_whole_die.rst``). The deck's own
+  latch-up rule did not finish on the whole die, so a tap distance check
+  that is stricter than that rule stands in for it and found no transistor
+  without a tap within 30 um. Most of the deck runs in KLayout's tiled
+  mode, whose result equals the whole die's only for rules that look no
+  further than the tile margin. *Alshain-MARG own sign-off scripts*,
+  section "Whole die", gives the argument and the comparisons that
+  support it.
 * The SRAM macros have a single typical timing view, which the flow uses
   at both corners with a 10% derate. Macro timing and macro power are
   estimates until a characterized view is available.

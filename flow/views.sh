@@ -88,7 +88,15 @@ for view in $selected; do
         openroad -no_init -threads 4 -exit "$root/flow/views_lef.tcl" > "$log" 2>&1 ||
         fail "the LEF failed, see $log"
       grep '^views:' "$log"
-      "$root/flow/views_lef.py" "$views/marg.lef" || fail "$views/marg.lef is not a usable abstract"
+      # The SoC places its monitor in the keep-out, so the abstract leaves it open.
+      keepout=$(sed -n 's/^views: keep-out \([0-9. ]*\)$/\1/p' "$log")
+      [ -n "$keepout" ] || fail "no keep-out in $log"
+      mv "$views/marg.lef" "$views/logs/marg_raw.lef"
+      # shellcheck disable=SC2086
+      "$root/flow/views_lef.py" cut "$views/logs/marg_raw.lef" "$views/marg.lef" --keep-out $keepout ||
+        fail "the keep-out could not be cut out of the LEF"
+      # shellcheck disable=SC2086
+      "$root/flow/views_lef.py" check "$views/marg.lef" --keep-out $keepout || fail "$views/marg.lef is not a usable abstract"
       ;;
   esac
 done

@@ -4,6 +4,22 @@ read_db $::env(MARG_VIEWS_ODB)
 set block [ord::get_db_block]
 set supply_layer [[ord::get_db_tech] findLayer M9]
 
+# keep-out: the placement blockage in the die's northeast corner
+set die [$block getDieArea]
+set corner {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+    lappend corner $box
+  }
+}
+if {[llength $corner] != 1} {
+  error "views: expected one placement blockage in the northeast corner, found [llength $corner]"
+}
+set box [lindex $corner 0]
+set dbu [$block getDbUnitsPerMicron]
+puts "views: keep-out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]"
+
 # supply pins
 # The bumps land on the M9 straps, so these carry the pins. Without a
 # terminal, write_abstract_lef makes a supply pin of every special wire, the

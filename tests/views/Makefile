@@ -6,6 +6,8 @@ BUILD := $(ROOT)/build/views-test
 PYTHON ?= python3
 LIB := $(PYTHON) $(ROOT)/flow/views_lib.py
 LEF := $(PYTHON) $(ROOT)/flow/views_lef.py
+# the test block's keep-out, in its northeast corner
+KEEPOUT := --keep-out 5.5 3.5 7 4.5
 
 .PHONY: all good bad
 , := ,
@@ -31,7 +33,9 @@ good:
 	$(LIB) finish $(CASES)/fast_raw.lib $(BUILD)/fast.lib --die 7 4.5
 	$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef
 	$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef --arcs-on=q --arcs-on='d[1]'
-	$(LEF) $(CASES)/good.lef
+	$(LEF) cut $(CASES)/good.lef $(BUILD)/good_cut.lef $(KEEPOUT)
+	$(LEF) check $(BUILD)/good_cut.lef $(KEEPOUT)
+	$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(BUILD)/good_cut.lef
 
 bad: good
 	$(LIB) finish $(CASES)/fast_with_slow_delays_raw.lib $(BUILD)/fast_with_slow_delays.lib --die 7 4.5
@@ -42,5 +46,10 @@ bad: good
 	$(LIB) finish $(CASES)/slow_raw.lib $(BUILD)/slow_7x5.lib --die 7 5
 	$(call expect_failure,footprint,$(LIB) check --slow $(BUILD)/slow_7x5.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef,cell area 35.000 um2$(,) the abstract's footprint is 7.0 x 4.5)
 	$(call expect_failure,no-arc,$(LIB) check --slow $(BUILD)/slow.lib --fast $(BUILD)/fast.lib --lef $(CASES)/good.lef --arcs-on=d[,have no timing arc$(,) first d)
-	$(call expect_failure,lef-supply,$(LEF) $(CASES)/bad.lef,PIN VDD has shapes on \['M8'\])
-	$(call expect_failure,lef-obstruction,$(LEF) $(CASES)/bad.lef,does not cover the 7.0 x 4.5 outline on M4)
+	$(LEF) cut $(CASES)/bad.lef $(BUILD)/bad_cut.lef $(KEEPOUT)
+	$(call expect_failure,lef-supply,$(LEF) check $(BUILD)/bad_cut.lef $(KEEPOUT),PIN VDD has shapes on \['M8'\])
+	$(call expect_failure,lef-obstruction,$(LEF) check $(BUILD)/bad_cut.lef $(KEEPOUT),does not cover the 7.0 x 4.5 outline less the keep-out on M4)
+	$(call expect_failure,lef-uncut,$(LEF) check $(CASES)/good.lef $(KEEPOUT),9 shapes reach into the keep-out$(,) first OBS on M1)
+	$(LEF) cut $(CASES)/pin_in_keepout.lef $(BUILD)/pin_in_keepout_cut.lef $(KEEPOUT)
+	$(call expect_failure,lef-pin,$(LEF) check $(BUILD)/pin_in_keepout_cut.lef $(KEEPOUT),1 shapes reach into the keep-out$(,) first PIN q on M4)
+	$(call expect_failure,lef-keepout-outside,$(LEF) check $(BUILD)/good_cut.lef --keep-out 5.5 3.5 8 4.5,is not inside the 7.0 x 4.5 outline)

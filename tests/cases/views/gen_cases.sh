@@ -160,3 +160,6 @@ lib fast 0.77 0.0 "170.0, 180.0" "160.0, 172.0" "20.0, 30.0" "18.0, 28.0" "160.0
 lef M9 "M1 M2 M3 M4 M5 M6 M7 M8 M9" "clk:INPUT d[1]:INPUT d[0]:INPUT q:OUTPUT" > good.lef
 # bad: VDD on M8, no obstruction on M4 and no pin q
 lef M8 "M1 M2 M3 M5 M6 M7 M8 M9" "clk:INPUT d[1]:INPUT d[0]:INPUT" > bad.lef
+# bad: pin q in the keep-out of the tests, (5.5, 3.5) to (7, 4.5)
+lef M9 "M1 M2 M3 M4 M5 M6 M7 M8 M9" "clk:INPUT d[1]:INPUT d[0]:INPUT q:OUTPUT" \
+  | awk '/PIN q/ { in_q = 1 } in_q && /^ *RECT/ { sub(/0 1 0.084 1.024/, "6.916 4 7 4.024"); in_q = 0 } { print }' > pin_in_keepout.lef
