@@ -15,9 +15,9 @@ model-test:
 
 # unit tests of the RTL units
 unit-test:
-	$(MAKE) -C tests/fma
+	$(MAKE) -j1 -C tests/fma
 	for unit in tests/unit/*/; do \
-	  if [ -f $$unit/Makefile ] && [ "$$unit" != "tests/unit/cells/" ]; then $(MAKE) -C $$unit || exit 1; fi; \
+	  if [ -f $$unit/Makefile ] && [ "$$unit" != "tests/unit/cells/" ]; then $(MAKE) -j1 -C $$unit || exit 1; fi; \
 	done
 
 # the unit tests' own mutants: each must make its unit test fail (about
@@ -25,17 +25,17 @@ unit-test:
 # that cannot show at the block's ports
 unit-mutants:
 	for unit in sequencer update pivot job_ctrl; do \
-	  $(MAKE) -C tests/unit/$$unit mutants || exit 1; \
+	  $(MAKE) -j1 -C tests/unit/$$unit mutants || exit 1; \
 	done
 
 # the proofs that the equivalent mutant survivors change no output, and
-# their bad inputs, which must give counterexamples (about six minutes)
+# their bad inputs, which must give counterexamples (about eight minutes)
 unit-equiv:
-	$(MAKE) -C tests/equiv
+	$(MAKE) -j1 -C tests/equiv
 
 # the hand-off views' checks on small good and bad inputs (seconds)
 views-test:
-	$(MAKE) -C tests/views
+	$(MAKE) -j1 -C tests/views
 
 # sign-off groups that need only the sources; coverage joined at RTL freeze
 bench-signoff:
@@ -49,12 +49,14 @@ bench-signoff:
 ci-function: model-test unit-test unit-mutants unit-equiv views-test bench-signoff bench-random yosys-bench
 
 # The flow through placement runs beside the other checks, since neither
-# needs the other's results, and its log follows theirs.
+# needs the other's results, and its log follows theirs. The other checks
+# run three at a time, since one after another they took longer than the
+# flow (1,489 s against 1,117 s at commit 32f6d2b).
 ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory ci-place > build/ci/ci-place.log 2>&1 & place=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory ci-function || status=1; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=recurse ci-function || status=1; \
 	wait $$place || { status=1; echo "ci: FAIL ci-place"; }; \
 	cat build/ci/ci-place.log; \
 	exit $$status

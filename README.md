@@ -8,32 +8,24 @@ out. It is one flat hardened block, `marg`, in ASAP7 at 900 MHz, with five
 FP32 FMA units, eight SRAM macros and about 76,000 cells (76,048
 synthesized, 76,828 placed in flow 17).
 
-**The block is signed off: SIGNOFF PASS.** The signed layout is flow 17,
-`make signoff` on a clean checkout of commit ba273ef, which built the RTL
-with its one change since the freeze to GDS at the freeze outline, with the
-ECO stage's repairs on the extracted view. Its own sign-off (sign-off 14),
-sign-off 15 on the same layout and sign-off 16 with the release bars
-(`signoff run --release`) passed, and so did all nine own scripts. Flow 18
-is the same `make signoff` on a replaced machine, at commit 31ff5e8. It
-built the same layout (the same picture, byte for byte, and the same
-figures) and passed its own sign-off (sign-off 17) and the release bars
-(sign-off 18), as described in `runs/flow_18_new_machine.rst`. Flow 19 is
-`make signoff` at commit 4d90e0d, which added the kit's DRC deck on the
-whole die to it: the same layout again (the GDS differs from flow 18's
-only in its record dates), SIGNOFF PASS (sign-off 19, with its lock check
-not applicable in that clone), all own scripts passing, and the whole-die
-DRC with markers of the stock rules only (`runs/flow_19_signoff_whole_die.rst`).
-What sign-off left unchecked is listed under Status.
+**The block is signed off: SIGNOFF PASS.** `make signoff` on a clean
+checkout builds the RTL to GDS at the freeze outline and runs the
+`signoff` command and the project's own scripts. It passed in flow 17
+(commit ba273ef), flow 18 (commit 31ff5e8, on a replaced machine) and flow
+19 (commit 4d90e0d, with the kit's deck on the whole die). Flows 18 and 19
+built flow 17's layout again, with the same picture and figures, and flow
+19's GDS equals flow 18's but for its record dates. The figures below come
+from flow 17 and its sign-offs unless the table says otherwise. What
+sign-off left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
-The picture is the routed GDS of flow 17 (flow 18's is the same file), on
-M2 to M7: the five HB banks
-along the north edge, the keep-out in the northeast corner with the DB pair
-below it, and GR upright under HB3 and HB4. The drop maps of both rails at
-1.25 times the power-virus power are `runs/flow_17_ir_vdd.png` and
-`runs/flow_17_ir_vss.png`, with the hot spots in
-`runs/flow_17_ir_hot_spots.txt`.
+The picture is the routed GDS of flow 17 (flows 18 and 19 gave the same
+file), on M2 to M7: the five HB banks along the north edge, the keep-out
+in the northeast corner with the DB pair below it, and GR upright under
+HB3 and HB4. The drop maps of both rails at 1.25 times the power-virus
+power are `runs/flow_17_ir_vdd.png` and `runs/flow_17_ir_vss.png`, with
+the hot spots in `runs/flow_17_ir_hot_spots.txt`.
 
 ## RTL freeze
 
@@ -51,13 +43,16 @@ The outline did not change.
 
 ## Targets against measured results
 
-Layout figures come from flow 17 and sign-off 15 on it, described in
-`runs/flow_17_crow_last.rst`. Flow 18 and sign-off 17 on it, at commit
-31ff5e8 on a replaced machine, gave again, to the digits shown, every
-figure below that is credited to sign-off 14 or 15 or to an own script on
-flow 17 (`runs/flow_18_new_machine.rst`); the seeded mutant draws, the
-drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
-18. Earlier layouts are listed in
+Layout figures come from flow 17 and sign-off 15 on it
+(`runs/flow_17_crow_last.rst`). Flow 18 gave again the figures that
+`runs/flow_18_new_machine.rst` lists: the 17 figures of
+`runs/signoff.csv`, the placed cells, the mutant draw, the rtl check and
+every own script. The seeded mutant draws, the drc samples of seeds 2 to
+60 and `make bench-lanes2` were not run on flow 18. Sign-off 18 (flow 18,
+release bars) and sign-off 19 (flow 19) report the same 100 figures but
+the RTL simulation time, and the same text for every item but the report
+folders and the lock check, which did not apply in flow 19's clone
+(`runs/flow_19_signoff_whole_die.rst`). Earlier layouts are listed in
 `runs/index.rst`.
 
 | Target | Limit | Measured | Run | Status |
@@ -73,7 +68,9 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 | Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
-| Routing and DRC | no violation | 0 router violations, opens or shorts over the die; the kit's deck finds nothing beyond the stock markers in the 87 of 432 windows that sign-off ran it on; run on the whole die without its latch-up rule (255 of its 267 statements in tiled flat mode, 12 in its deep mode), it finds markers of the same 18 stock rules only; the tap distance check that stands for the latch-up rule finds no transistor without a tap within 30 um | sign-off routing and drc, sign-off 15; `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and inside `make signoff` on flow 19 | met, but for the deck's own latch-up rule, which did not finish on the whole die |
+| Routing | no violation | 0 router violations, opens or shorts over the die | sign-off routing, sign-off 15 | met |
+| DRC, sign-off's windows | no class beyond a stock block's | markers of stock rules only, in the 87 of 432 windows that sign-off samples | sign-off drc, sign-off 15 | met |
+| DRC, whole die | no class beyond a stock block's | markers of the same 18 stock rules only, with the deck's latch-up rule replaced by a stricter tap distance check (no transistor without a tap within 30 um) | `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and in flow 19 | met, but the deck's own latch-up rule did not finish |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -97,8 +94,9 @@ drc samples of seeds 2 to 60 and `make bench-lanes2` were not run on flow
 ## How to run
 
 The test command is `.ci/run`. It installs what the checks use and runs
-`make ci`, which runs `ci-place` beside the other parts (19 minutes on
-seven cores at commit 159cdc6, against 34 minutes one after another):
+`make ci`, which runs `ci-place` beside the other parts, and those three
+at a time. The CI run of commit 32f6d2b, with the other parts one after
+another, took 1,458 s.
 
 | Part of `make ci` | What it checks |
 |---|---|
@@ -112,29 +110,27 @@ seven cores at commit 159cdc6, against 34 minutes one after another):
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
 | `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
 
-Other targets: `make bench` (the bench outside sign-off), `make
-bench-lanes2`, `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
-`final` (one flow stage at a time under `build/flow`; `eco` reads the routed
-block from extracted parasitics, copies clock-tree buffers whose far loads
-see a long wire, buffers bare ports, repairs slew, setup and hold with
-margins, and routes the changed nets again, or the whole block from the
-guides if that fails; 30 minutes in flow 17, 70 with the full route), `make
-unit-mutants` (also part of `make ci`), `make drc-windows` (sign-off's drc
-group on the window samples of `DRC_SEEDS`, 2 to 60 unless given, about 8
-minutes each, and the windows that they cover together), `make
-drc-whole-die` (the flow's deck on the whole die without its latch-up rule,
-in three tiled parts and one deep part side by side, the tap distance check
-in its place, and every marker judged against the stock rules of
-sign-off's run; its bad inputs first, `make drc-whole-die-bad`; 38 minutes
-on flow 18's GDS; part of `make signoff` since commit 4d90e0d), `make
-drc-mode-compare` (the tiled parts against the same statements in deep
-mode on a 60 x 60 um clip, 25 minutes; not part of `make signoff`), `make own-signoff`
-(the project's own sign-off scripts, described in *Alshain-MARG own sign-off
-scripts*), `make views` (GDS, LEF, Liberty a corner and mode, netlist, SPEF,
-SDC a mode into `build/views`; the Liberty views get the die's area and
-supply pins and are checked against each other and the LEF, *Alshain-MARG integration notes*,
-section "Hand-off views") and `make signoff` (all of it from a clean checkout, which
-takes hours and stays out of CI).
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench`, `make bench-lanes2` | the bench outside sign-off, at four lanes and on a two-lane build |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one flow stage at a time under `build/flow` |
+| `make unit-mutants` | the unit tests' mutant targets (also part of `make ci`) |
+| `make own-signoff` | the project's own sign-off scripts (*Alshain-MARG own sign-off scripts*) |
+| `make drc-windows` | sign-off's drc group on the window samples of `DRC_SEEDS` (2 to 60 unless given, about 8 minutes each), and the windows they cover together |
+| `make drc-whole-die` | the kit's deck on the whole die without its latch-up rule, the tap distance check in place of that rule, and every marker judged against the stock rules of sign-off's run, after its bad inputs (`make drc-whole-die-bad`) |
+| `make drc-mode-compare` | the tiled parts of `drc-whole-die` against the same statements in deep mode on a 60 x 60 um clip (25 minutes on flow 18's GDS) |
+| `make views` | GDS, LEF, Liberty for each corner and mode, netlist, SPEF and SDC for each mode, into `build/views`, with the checks of *Alshain-MARG integration notes*, section "Hand-off views" |
+| `make signoff` | all of it from a clean checkout, which takes hours and stays out of CI |
+
+The `eco` stage reads the routed block with extracted parasitics, copies
+clock-tree buffers whose far loads see a long wire, buffers bare ports,
+repairs slew, setup and hold with margins, and routes the changed nets
+again, or the whole block from its guides if that fails (30 minutes in
+flow 17, 70 with the full route). `make signoff` runs `drc-whole-die`
+after the own scripts, since commit 4d90e0d; it took 38 minutes on flow
+18's GDS on the whole machine and 58 minutes inside flow 19.
 
 ## Status
 
@@ -156,9 +152,9 @@ Closed:
 - `make signoff` from a clean checkout in 2 h 14 min on eight cores (flow
   18) and 2 h 31 min (flow 17); with the whole-die DRC, 3 h 45 min
   (flow 19, with CI and other runs beside it).
-- SIGNOFF PASS on flow 17 (sign-offs 14 to 16) and flow 18 (sign-offs 17
-  and 18), and before the RTL change on flows 14 and 15 (sign-offs 09 to
-  12), with every own script passing. Setup, hold, slew, capacitance, port
+- SIGNOFF PASS on flow 17 (sign-offs 14 to 16), flow 18 (sign-offs 17
+  and 18) and flow 19 (sign-off 19), and before the RTL change on flows 14
+  and 15 (sign-offs 09 to 12), with every own script passing. Setup, hold, slew, capacitance, port
   buffers, skew, both rails' drop and the drop at every clock cell are met
   as the table shows, and the rtl check proves every compare point.
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
@@ -171,29 +167,28 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
   432 windows. `make drc-whole-die` runs the same deck on the whole die,
-  and on flow 18's GDS it found markers of sign-off's 18 stock rules only
-  (38 minutes; `runs/flow_18_drc_whole_die.rst`). Three limits remain. The
-  deck's latch-up rule (`ACTIVE.LUP.1`) did not finish on the whole die in
-  deep or flat mode, so a tap distance check stands in for it. 255 of the
-  267 statements run in KLayout's tiled flat mode, which equals the whole
-  die's result only when each marker depends on shapes within the 3 um
-  tile margin; `scripts/drc_deck_split.py` judges that from the distances
-  written in each statement, an argument and not a proof, and sends the
-  12 others to a deep run. Compared with deep runs of 96 of the tiled
-  statements on the whole die, the tiled run found the same markers (one
-  cut in two and two more at a tile edge); all 255 were compared on a
-  60 x 60 um clip by `make drc-mode-compare`, where the tiled run found
-  every deep marker in the 67 rules with markers, but a rule without a
-  marker there tests nothing and the clip is not the whole die. The
-  target is part of `make signoff` since commit 4d90e0d, and flow 19 ran
-  it there with the same result.
+  and on the layout of flows 18 and 19 it found markers of sign-off's 18
+  stock rules only (`runs/flow_18_drc_whole_die.rst`). Three limits
+  remain. First, the deck's latch-up rule (`ACTIVE.LUP.1`) did not finish
+  on the whole die in deep or flat mode, so a stricter tap distance check
+  stands in for it. Second, 255 of the deck's 267 statements run in
+  KLayout's tiled flat mode, which gives the whole die's result only when
+  every marker depends on shapes within the 3 um tile margin.
+  `scripts/drc_deck_split.py` judges that from the distances written in
+  each statement and sends the 12 others to a deep run, which is an
+  argument and not a proof. Third, the comparisons that support it are
+  partial. On the whole die, deep runs of 96 of the tiled statements gave
+  the same markers (one cut in two and two more at a tile edge), and on a
+  60 x 60 um clip `make drc-mode-compare` found every deep marker of the
+  67 rules with markers there in the tiled run. A rule without a marker on
+  the clip tests nothing, and the clip is not the whole die.
 - In flows 13 to 15 the ECO's route of the changed nets alone stopped on
   DRT-1231 (no access point at two untouched flip-flops' scan-enable pins),
   and the stage fell back to routing every net again (47 to 53 minutes,
-  32 GB). In flows 17 and 18 it finished clean. The cause is not known, so
+  32 GB). In flows 17 to 19 it finished clean. The cause is not known, so
   the fallback stays (`runs/flow_16_eco_retry.rst`).
 - The ECO stage's clock trim runs only when no tree buffer is copied, which
-  did not happen in flows 17 and 18. Run on flow 17's ECO database, it made
+  did not happen in flows 17 to 19. Run on flow 17's ECO database, it made
   skew 1.8 ps worse, so since commit 31ff5e8 the stage takes the trims out
   unless its estimate of the spread improves (`runs/flow_17_trim_trial.rst`).
   A trim that takes every load of a leaf net together has not been written.
@@ -204,12 +199,14 @@ Open:
   `job_ctrl`, run in CI by `make unit-mutants`) show a unit test failing on
   each, except the two equivalent ones, but sign-off counts only the
   top-level testbench.
-- The clock cells are placed by the tree builder and not from the drop map
-  as the plan intended. Their drop is met on the routed layout.
+- The clock cells are placed by the tree builder and not from the drop map,
+  as first intended. Their drop is met on the routed layout.
 - The macros' 50 ps input hold is met by delay cells at their inputs rather
-  than by their clock latency as the plan intended, because the skew limit
-  counts every clock gate's CLK pin.
+  than by an early macro clock, as first intended, because the skew limit
+  counts every clock gate's CLK pin (*Alshain-MARG specification*, section
+  "Main sizes and margins").
 - Macro timing and power rest on the kit's typical-only SRAM views, so every
   figure that involves the macros is an estimate.
-- The die is above the plan's 207 x 159 to 216 x 166 um, because the logic
-  cells (69,631) are 34% over the 52,000 estimate.
+- The die is larger than first estimated, because the logic cells
+  (69,631) are 34% over the estimate of 52,000 (*Alshain-MARG
+  specification*, section "Main sizes and margins").
