@@ -116,9 +116,10 @@ yet, or fails, the table says so.
        row is about 134 um.
      - the frozen RTL placed and routed on the designed floorplan at the
        freeze outline of 231.174 x 177.930 um (flow 09), and the CI
-       floorplan check on that outline (0 of its rules failed at commit
-       990612c, and its bad case failed 9), with GR upright since the
-       first route of flow 09 stalled at GR's pins
+       floorplan check on that outline (in a run of ``.ci/run`` on commit
+       8607d4a made before landing, 0 of its rules failed and its bad
+       case failed 9), with GR upright since the first route of flow 09
+       stalled at GR's pins
    * - R10
      - The FMA stage budget of 0.95 ns left out clock-to-output, setup
        and a reset gate in every stage, leaving 0.80 to 0.83 ns.

@@ -95,8 +95,9 @@ folders and the lock check, which did not apply in flow 19's clone
 
 The test command is `.ci/run`. It installs what the checks use and runs
 `make ci`, which runs `ci-place` beside the other parts, and those three
-at a time. The CI run of commit 32f6d2b, with the other parts one after
-another, took 1,458 s.
+at a time. A run of `.ci/run` on commit 8607d4a, on seven cores with an
+empty home folder, took 1,074 s; the CI run of commit 32f6d2b, with the
+other parts one after another, took 1,458 s.
 
 | Part of `make ci` | What it checks |
 |---|---|
