@@ -174,6 +174,7 @@ yet, or fails, the table says so.
      - serious
      - BIST is accepted in core_clk only when no job is open and no
        header is being taken; otherwise it is refused with a status bit.
-       ``s_axis_tready`` is low from acceptance to the end of the run.
+       ``s_axis_tready`` is low from the second cycle after acceptance
+       until one cycle after the run ends.
      - bench run ``apb``: BIST during a job, a job during BIST, and a
        header arriving as the request is decided

@@ -62,8 +62,9 @@ Both streams are AXI4-Stream with ``tdata`` (128 bits), ``tvalid``,
 or ``tid``. The builder must hold ``tvalid``, ``tdata`` and ``tlast``
 until the beat transfers, as AXI4-Stream requires. Every stream input is
 captured straight into a flip-flop, except ``m_axis_tready``, which drives
-the load enables of the output registers directly. The solver must
-therefore deliver ``m_axis_tready`` within its 555 ps budget.
+the load enables of the output registers, the output FIFO's pop and its
+counters directly. The solver must therefore deliver ``m_axis_tready``
+within its 555 ps budget.
 ``s_axis_tready`` and every ``m_axis`` output come from flip-flops.
 
 .. list-table::
@@ -104,7 +105,8 @@ The APB slave has a 12-bit byte address, 32-bit data, ``PREADY`` and
 ``PSLVERR``, and no ``PPROT`` or ``PSTRB``. Registers in the APB domain
 answer without wait states. Registers in the core domain take four wait
 states, and while the core domain is in reset they answer at once with
-``PSLVERR``. ``irq_done`` is an active-high level from a flip-flop in the
+``PSLVERR`` (the APB side sees that reset about two ``apb_clk`` cycles
+late, *Alshain-MARG interface*, section "Where requests meet"). ``irq_done`` is an active-high level from a flip-flop in the
 ``apb_clk`` domain. It stays high while an enabled bit of ``IRQ_STATUS``
 is set and falls when software clears that bit by writing 1 to it or
 disables it in ``IRQ_ENABLE``.

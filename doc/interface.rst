@@ -141,7 +141,8 @@ that. Every stream and APB output comes from a flip-flop. Every stream
 input goes straight into a flip-flop, except ``m_axis_tready``, which
 drives the load enables of the output registers directly, because a
 registered ready cannot tell the output registers in time whether the
-beat they hold has transferred.
+beat they hold has transferred. The same signal also pops the output
+FIFO and advances the credit and beat-position counters.
 
 A 128-bit beat carries four FP32 values. Value ``l`` (lane ``l``, 0 to 3)
 is in bits ``32*l+31`` to ``32*l``.
@@ -193,8 +194,8 @@ Lanes with ``4k+l > i`` lie above the diagonal and are padding. The
 dropped block uses the same layout for 15 rows: word ``(i, k)`` for ``k``
 from 0 to 3 and ``i`` from ``4k`` to 14, 36 words, with lane 3 of column
 block 3 always padding. Padding, dropped-block entries with a row or
-column of ``m`` or more, ``y[m]`` to ``y[15]``, and bits of the header
-listed as ignored are not read, so any value may stand there.
+column of ``m`` or more, and ``y[m]`` to ``y[15]`` are not read, so any
+value may stand there. Every bit of the header is checked.
 
 Header beat:
 
@@ -418,7 +419,8 @@ to a read-only register is ignored and ends without an error.
      - core
      - RO
      - cycles of the last job's update phase, from the first Hessian read
-       of its first pass to the last write-back of its last pass
+       of its first pass to the last Hessian write-back of its last pass
+       (the gradient tail that follows is not counted)
    * - 0x04C
      - ``PERF_UNLOAD``
      - core
@@ -503,6 +505,11 @@ Where requests meet
    * - An APB access to a core-domain register while the core domain is
        in reset
      - Ends with ``PSLVERR`` high, without wait states, and reads zero.
+       The APB side sees the core reset through a two-stage synchronizer,
+       so about two ``apb_clk`` cycles late at both ends. An access that
+       starts near either edge may still take the handshake and end with
+       ``PSLVERR`` after its wait states, or may still end with
+       ``PSLVERR`` at once just after the reset.
    * - Core reset asserted during an APB access to a core-domain register
      - If the core had not yet answered, the access ends with
        ``PSLVERR`` high and reads zero, and a write may or may not have
@@ -552,7 +559,9 @@ Because a packet cut by a core reset is not continued, ``core_rst_n``
 must also reset the builder's stream master and the solver's stream
 slave. Both then discard the open packet, and traffic restarts with a
 header. A ``DONE`` event is never raised by a reset of either domain
-alone.
+alone. A job that ends within about two ``apb_clk`` cycles before a core
+reset may set no ``DONE``, since the reset clears its event before the
+APB side takes it, and ``JOB_STATUS`` returns to zero with the reset.
 
 Integration
 -----------

@@ -235,8 +235,11 @@ later in a four-entry FIFO. The credit is registered and exact, because it
 counts the reads in flight as well as the FIFO entries. The output
 registers take the FIFO head with its padding lanes cleared by their
 position in the triangle, or the status beat once the FIFO is empty and
-no read is in flight. ``m_axis_tready`` drives only the load enables of
-the output registers.
+no read is in flight. ``m_axis_tready`` enters no flip-flop of its own. It
+drives the output registers' load enables through one mux level, and also
+the FIFO pop, the credit count, the triangle position and the counters
+that follow the transfer of the last beat, all of which the 555 ps budget
+covers in sign-off's timing.
 
 FACTOR schedule
 ---------------
@@ -364,12 +367,14 @@ the keyframe run of the testbench (``m = 15``, solver always ready).
      - one FMA, word jobs and the pivot chain (section "FACTOR schedule")
    * - UPDATE
      - 18,681
-     - ``PERF_UPDATE``, from the first Hessian read to the last
-       write-back, so a little less than the phase (section "Update
-       pipeline and the L rule")
+     - ``PERF_UPDATE``, from the first Hessian read to the last Hessian
+       write-back, so a little less than the phase, which also holds
+       each pass's gradient tail (section "Update pipeline and the L
+       rule")
    * - UNLOAD
      - 1,255
-     - 1,225 beats, the read latency and the close of the status beat
+     - 1,225 beats, a one-cycle gap after each of the 24 gradient beats,
+       the read latency and the close of the status beat
 
 With the whole UPDATE phase that is about 33,500 cycles, or 37.2 us a
 keyframe job.

@@ -625,13 +625,14 @@
     reg_expect(ADDR_PERF_PASSES, 32'h0, what);
   endtask
 
-  // An access in the first apb_clk cycle after apb_rst_n rises: PSLVERR
-  // and no effect, or the normal answer.
+  // An access in the first apb_clk cycle after apb_rst_n rises completes normally
   task automatic first_cycle_enable_write(input string what);
     logic [31:0] value;
     bit          error;
     apb_access(ADDR_IRQ_ENABLE, 1'b1, 32'h1, value, error, 1'b1);
-    reg_expect(ADDR_IRQ_ENABLE, error ? 32'h0 : 32'h1, {what, ": IRQ_ENABLE after a write in the first cycle"});
+    if (error)
+      fail($sformatf("%s: write in the first apb_clk cycle ended with PSLVERR", what));
+    reg_expect(ADDR_IRQ_ENABLE, 32'h1, {what, ": IRQ_ENABLE after a write in the first cycle"});
     $display("%s: write in the first apb_clk cycle ended with PSLVERR %0d", what, error);
   endtask
 
@@ -723,7 +724,7 @@
       end
       begin
         apb_access(ADDR_ID, 1'b0, '0, value, error, 1'b1);
-        if (error ? value !== 32'h0 : value !== TAG)
+        if (error || value !== TAG)
           fail($sformatf("ID read in the first cycle after both resets: 0x%08h, PSLVERR %0d", value, error));
         $display("ID read in the first apb_clk cycle after both resets: PSLVERR %0d", error);
         reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
