@@ -199,6 +199,15 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router; the kit's deck on the whole die, stock markers only)
      - 10,735
+   * - :doc:`flow_20_lock_applied`
+     - the same as flow 17
+     - flow 17's layout again by ``make signoff`` with the lock check applied
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (router; the kit's deck on the whole die, stock markers only)
+     - 10,735
 
 The areas of flows 09b, 10 and 11 are sign-off's cell area of sign-offs
 02 to 04. Their reports were not kept, and sign-off 02's figure
@@ -245,6 +254,9 @@ Sign-off runs are described as follows.
    * - 19 (SIGNOFF PASS, inside ``make signoff``)
      - flow 19
      - :doc:`flow_19_signoff_whole_die`
+   * - 20 (SIGNOFF PASS, inside ``make signoff``, lock applied); 21 started on the same layout and was cut off by a machine shutdown
+     - flow 20
+     - :doc:`flow_20_lock_applied`
 
 Other records:
 
