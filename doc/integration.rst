@@ -277,15 +277,16 @@ into ``build/views``. None is kept in the repository.
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 
-Every view of today's build comes from the layout of flow 17, which
-``make signoff`` built from a clean checkout of commit ba273ef and which
-passed the whole sign-off (sign-offs 14 to 16). The Liberty views and the
-LEF were written again from that layout with the finishing step above
-(``runs/flow_17_views.rst``). Flow 18, ``make signoff`` on a clean checkout
-of commit 31ff5e8 on a replaced machine, built the same layout and wrote
-every view again, and the checks of its Liberty views against each other
-and the LEF passed (``runs/flow_18_new_machine.rst``). Flow 19, the same
-at commit 4d90e0d, did so again (``runs/flow_19_signoff_whole_die.rst``).
+The views come from the layout of flow 17, which ``make signoff`` built
+from a clean checkout of commit ba273ef and which passed the whole
+sign-off (sign-offs 14 to 16). The Liberty views and the LEF were written
+again from that layout with the finishing step above
+(``runs/flow_17_views.rst``). Flows 18 to 21, ``make signoff`` on clean
+checkouts of later commits, built the same layout and wrote every view
+again, and the checks of the views passed each time. The LEF leaves the
+keep-out open since commit 33f98d2 (``runs/flow_20_lock_applied.rst``),
+and flow 21, at commit 4adf342, is the latest build of every view with
+it (``runs/flow_21_rebuild.rst``).
 
 The scan ports have no arcs in the functional views, since that mode holds
 ``test_mode`` and ``scan_en`` at 0, and a parent that times scan uses the

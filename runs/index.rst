@@ -208,6 +208,16 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router; the kit's deck on the whole die, stock markers only)
      - 10,735
+   * - :doc:`flow_21_rebuild`
+     - the same as flow 17
+     - flow 17's layout again by ``make signoff`` at commit 4adf342 on a
+       replaced machine
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (router; the kit's deck on the whole die, stock markers only)
+     - 10,735
 
 The areas of flows 09b, 10 and 11 are sign-off's cell area of sign-offs
 02 to 04. Their reports were not kept, and sign-off 02's figure
@@ -257,6 +267,9 @@ Sign-off runs are described as follows.
    * - 20 (SIGNOFF PASS, inside ``make signoff``, lock applied); 21 started on the same layout and was cut off by a machine shutdown
      - flow 20
      - :doc:`flow_20_lock_applied`
+   * - 21 (SIGNOFF PASS, inside ``make signoff`` at commit 4adf342)
+     - flow 21
+     - :doc:`flow_21_rebuild`
 
 Other records:
 

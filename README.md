@@ -11,16 +11,18 @@ synthesized, 76,828 placed in flow 17).
 **The block is signed off: SIGNOFF PASS.** `make signoff` on a clean
 checkout builds the RTL to GDS at the freeze outline and runs the
 `signoff` command and the project's own scripts. It passed in flow 17
-(commit ba273ef), flow 18 (commit 31ff5e8, on a replaced machine) and flow
-19 (commit 4d90e0d, with the kit's deck on the whole die). Flows 18 and 19
-built flow 17's layout again, with the same picture and figures, and flow
-19's GDS equals flow 18's but for its record dates. The figures below come
+(commit ba273ef), flow 18 (commit 31ff5e8, on a replaced machine), flow
+19 (commit 4d90e0d, with the kit's deck on the whole die), flow 20 (commit
+32f6d2b, with the lock check applied) and flow 21 (commit 4adf342, on a
+replaced machine). Flows 18 to 21 built flow 17's layout again, with the
+same picture and figures, and the GDS of flows 19 to 21 equals flow 18's
+but for its record dates. The figures below come
 from flow 17 and its sign-offs unless the table says otherwise. What
 sign-off left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
-The picture is the routed GDS of flow 17 (flows 18 and 19 gave the same
+The picture is the routed GDS of flow 17 (flows 18 to 21 gave the same
 file), on M2 to M7: the five HB banks along the north edge, the keep-out
 in the northeast corner with the DB pair below it, and GR upright under
 HB3 and HB4. The drop maps of both rails at 1.25 times the power-virus
@@ -52,15 +54,20 @@ every own script. The seeded mutant draws, the drc samples of seeds 2 to
 release bars) and sign-off 19 (flow 19) report the same 100 figures but
 the RTL simulation time, and the same text for every item but the report
 folders and the lock check, which did not apply in flow 19's clone
-(`runs/flow_19_signoff_whole_die.rst`). Earlier layouts are listed in
-`runs/index.rst`.
+(`runs/flow_19_signoff_whole_die.rst`). Sign-off 20 (flow 20) reported
+the same 100 figures but the RTL simulation time, with the lock check
+passing (`runs/flow_20_lock_applied.rst`). Sign-off 21 (flow 21) passed
+with the 17 recorded figures and the slack, power and mutant figures
+below, and the seeded mutant draws and `make bench-lanes2` gave the
+figures below again at commit 4adf342 (`runs/flow_21_rebuild.rst`).
+Earlier layouts are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | `pass_cycles`, one rank-1 pass | at most 1,216 cycles | 1,209 | sign-off bench group, runs `keyframe` and `power_virus` | met |
-| Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2` | met |
+| Two-lane pass (review finding R1) | at most 2,416 cycles | 2,408 | `make bench-lanes2`, commit 4adf342 | met |
 | Synthesized logic cells | at most 104,000 | 69,631 (76,048 cells) | sign-off size, sign-off 15 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent, both proved by `make unit-equiv` | sign-off mutants, sign-off 15 and CI; `signoff run --only mutants --seed N`; the `mutants` targets under `tests/unit` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the default draw; 29 and 19, 26 and 19, 28 and 19 in draws 2 to 4; every survivor that cannot show at the ports fails a unit test, and two are equivalent, both proved by `make unit-equiv` | sign-off mutants, sign-offs 15 and 21 and CI; `signoff run --only mutants --seed N` at commit 4adf342; the `mutants` targets under `tests/unit` | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 15 and CI | met |
 | Bench on the final netlist, BIST from APB included | every run passes | 24 of 24 (twelve runs on both netlists, three random starts and all ones) | sign-off gatesim, sign-off 15 | met |
 | Final netlist against the RTL | proved | proved, with no compare point left to random cycles | sign-off rtl and equiv, sign-off 15 | met |
@@ -70,7 +77,7 @@ folders and the lock check, which did not apply in flow 19's clone
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
 | Routing | no violation | 0 router violations, opens or shorts over the die | sign-off routing, sign-off 15 | met |
 | DRC, sign-off's windows | no class beyond a stock block's | markers of stock rules only, in the 87 of 432 windows that sign-off samples | sign-off drc, sign-off 15 | met |
-| DRC, whole die | no class beyond a stock block's | markers of the same 18 stock rules only, with the deck's latch-up rule replaced by a stricter tap distance check (no transistor without a tap within 30 um) | `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and in flow 19 | met, but the deck's own latch-up rule did not finish |
+| DRC, whole die | no class beyond a stock block's | markers of the same 18 stock rules only, with the deck's latch-up rule replaced by a stricter tap distance check (no transistor without a tap within 30 um) | `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and in flows 19 to 21 | met, but the deck's own latch-up rule did not finish |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
@@ -149,12 +156,15 @@ Closed:
   macro's gate stands at its clock pin, a clean detailed route, an ECO
   stage on the extracted view, fill and GDS, and the hand-off views (`make
   views`), checked against each other and the LEF
-  (`runs/flow_17_views.rst`).
+  (`runs/flow_17_views.rst`). Since commit 33f98d2 the LEF's obstructions
+  leave the keep-out open (`runs/flow_20_lock_applied.rst`).
 - `make signoff` from a clean checkout in 2 h 14 min on eight cores (flow
   18) and 2 h 31 min (flow 17); with the whole-die DRC, 3 h 45 min
-  (flow 19, with CI and other runs beside it).
+  (flow 19, with CI and other runs beside it), 3 h 32 min (flow 20) and
+  4 h 15 min (flow 21).
 - SIGNOFF PASS on flow 17 (sign-offs 14 to 16), flow 18 (sign-offs 17
-  and 18) and flow 19 (sign-off 19), and before the RTL change on flows 14
+  and 18), flow 19 (sign-off 19), flow 20 (sign-off 20) and flow 21
+  (sign-off 21), and before the RTL change on flows 14
   and 15 (sign-offs 09 to 12), with every own script passing. Setup, hold, slew, capacitance, port
   buffers, skew, both rails' drop and the drop at every clock cell are met
   as the table shows, and the rtl check proves every compare point.
@@ -168,7 +178,7 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
   432 windows. `make drc-whole-die` runs the same deck on the whole die,
-  and on the layout of flows 18 and 19 it found markers of sign-off's 18
+  and on the layout of flows 18 to 21 it found markers of sign-off's 18
   stock rules only (`runs/flow_18_drc_whole_die.rst`). Three limits
   remain. First, the deck's latch-up rule (`ACTIVE.LUP.1`) did not finish
   on the whole die in deep or flat mode, so a stricter tap distance check
