@@ -15,7 +15,8 @@ orfs() {
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R" "$@"
 }
 
-common="flow/config.mk flow/design_files.py flow/stage.sh constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/marg_common.tcl"
+# No stage reads constraints/shift.sdc: sign-off, the own checks and the views do.
+common="flow/config.mk flow/design_files.py flow/stage.sh constraints/flow.sdc constraints/func.sdc constraints/marg_common.tcl"
 case $stage in
   synth)     previous=;          inputs="$common flow/synth_canonicalize.tcl $(cd "$root" && flow/design_files.py | tr ' ' '\n' | sed "s|^$root/||")"
              steps="clean_synth synth";  result=1_synth.odb;  saved=synth.odb ;;
