@@ -105,8 +105,9 @@ The APB slave has a 12-bit byte address, 32-bit data, ``PREADY`` and
 ``PSLVERR``, and no ``PPROT`` or ``PSTRB``. Registers in the APB domain
 answer without wait states. Registers in the core domain take four wait
 states, and while the core domain is in reset they answer at once with
-``PSLVERR`` (the APB side sees that reset about two ``apb_clk`` cycles
-late, *Alshain-MARG interface*, section "Where requests meet"). ``irq_done`` is an active-high level from a flip-flop in the
+``PSLVERR``. The APB side sees that reset two or three ``apb_clk`` edges
+late at both ends (*Alshain-MARG interface*, section "Where requests
+meet"). ``irq_done`` is an active-high level from a flip-flop in the
 ``apb_clk`` domain. It stays high while an enabled bit of ``IRQ_STATUS``
 is set and falls when software clears that bit by writing 1 to it or
 disables it in ``IRQ_ENABLE``.

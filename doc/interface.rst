@@ -306,8 +306,10 @@ drains the load packet up to and including its ``tlast`` beat, discarding
 it, and then sends the status beat alone. A framing error is either
 ``tlast`` on a beat before beat 1264 + 24m (this includes ``tlast`` on a
 good header) or a missing ``tlast`` on beat 1264 + 24m. In the second case
-the drain goes on to the next beat with ``tlast``. An invalid pivot is not
-a packet error: the job completes and the prior has ``pivot_error`` set.
+the drain goes on to the next beat with ``tlast``. A header error sets
+``header_error`` alone, wherever the packet's ``tlast`` falls. An invalid
+pivot is not a packet error: the job completes and the prior has
+``pivot_error`` set.
 
 Job sequence and throughput
 ---------------------------
@@ -322,9 +324,12 @@ packet can be accepted early and wait. While the buffer holds one beat
 that cannot move on, ``s_axis_tready`` alternates high and low until a
 second beat arrives. ``s_axis_tready`` also drops every other cycle during
 the 24 kept-gradient beats, because each of them fills two register-file
-words. Likewise ``m_axis_tvalid`` is low for one cycle after each of the
-24 prior-gradient beats, because each of them takes two register-file
-reads, so a full prior takes 1,249 cycles. Apart from that, the load
+words. A builder that sends at full rate to an idle block sees
+``s_axis_tready`` low in 23 cycles, so the last beat transfers
+1,287 + 24m cycles after the header (1,647 for m = 15). On the output
+side ``m_axis_tvalid`` is low for one cycle before each of the 24
+prior-gradient beats, because each of them takes two register-file
+reads, and a full prior takes 1,249 cycles. Apart from that, the load
 stream is accepted at one beat a cycle and the prior is sent at one beat
 a cycle while ``m_axis_tready`` is high.
 Phase lengths for a keyframe job are given in *Alshain-MARG
@@ -339,8 +344,9 @@ without wait states. Registers in the core domain answer after a
 handshake across the clock domains, which adds four wait states, so such
 a transfer takes six ``apb_clk`` cycles from its setup phase. An access
 to an address not in the table below, or with ``apb_paddr[1:0]`` not
-zero, ends with ``PSLVERR`` high, reads zero and writes nothing. A write
-to a read-only register is ignored and ends without an error.
+zero, ends without wait states with ``PSLVERR`` high, reads zero and
+writes nothing. A write to a read-only register is ignored and ends
+without an error.
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +366,17 @@ to a read-only register is ignored and ends without an error.
      - ``CONFIG``
      - apb
      - RO
-     - [3:0] lanes, [7:4] FMA stages, [11:8] largest ``m`` (15)
+     - [3:0] lanes, [7:4] FMA stages (6, or 5 in the two-lane build),
+       [11:8] largest ``m`` (15)
    * - 0x010
      - ``IRQ_STATUS``
      - apb
      - W1C
-     - [0] ``DONE``: a job finished (its status beat transferred).
-       [1] ``BIST_DONE``: a BIST run finished
+     - [0] ``DONE``: a job finished. [1] ``BIST_DONE``: a BIST run
+       finished. A bit is set by the fourth ``apb_clk`` edge after its
+       event (the transfer of the status beat, or the edge at which
+       ``STATUS.PHASE`` leaves BIST), and within 12 ``apb_clk`` cycles
+       when an earlier event of the same kind is still crossing
    * - 0x014
      - ``IRQ_ENABLE``
      - apb
@@ -379,7 +389,9 @@ to a read-only register is ignored and ends without an error.
      - RO
      - [0] ``JOB_OPEN``, [1] ``BIST_BUSY``, [6:4] ``PHASE`` (0 idle, 1 load,
        2 factor, 3 update, 4 unload, 5 drain, 6 BIST), [31:16]
-       ``JOB_COUNT``, jobs finished since core reset, wrapping
+       ``JOB_COUNT``, jobs finished since core reset, wrapping. After a
+       header or framing error ``PHASE`` shows 5 (drain) until the job
+       closes, also while its status beat waits
    * - 0x024
      - ``JOB_STATUS``
      - core
@@ -426,7 +438,11 @@ to a read-only register is ignored and ends without an error.
      - core
      - RO
      - cycles of the last job in which ``STATUS.PHASE`` showed unload,
-       up to and including the cycle after its status beat transferred
+       up to and including the cycle after its status beat transferred.
+       ``m_axis_tvalid`` first rises in the sixth of these cycles, so
+       ``PERF_UNLOAD`` is 6 more than the cycles from the first cycle with
+       ``m_axis_tvalid`` high to the transfer of the status beat, both
+       counted (1,249 + 6 = 1,255 with a solver that is always ready)
    * - 0x050
      - ``PERF_PASS``
      - core
@@ -439,17 +455,19 @@ to a read-only register is ignored and ends without an error.
      - RO
      - update passes run in the last job
 
-Every register reads zero after its domain's reset, except ``ID`` and
-``CONFIG``. ``JOB_STATUS``, ``JOB_STEPS``, the performance registers and
-``STATUS.JOB_COUNT`` change together, at the second ``core_clk`` edge
-after the edge at which the job's status beat transfers. Until then they
-describe the job before.
+Bits outside the listed fields read zero. Every register reads zero
+after its domain's reset, except ``ID`` and ``CONFIG``. ``JOB_STATUS``,
+``JOB_STEPS``, the performance registers and ``STATUS.JOB_COUNT`` change
+together, at the second ``core_clk`` edge after the edge at which the
+job's status beat transfers. Until then they describe the job before.
 
 A job with a header or framing error sets only ``PERF_LOAD``, to the
-cycles it spent in load before the error was found. That is zero when
-the header itself broke a rule or carried ``tlast``. The other
-performance registers read zero after such a job. A job in which every
-pivot was invalid runs no pass, so ``PERF_UPDATE``, ``PERF_PASS`` and
+cycles it spent in load before the error was found. For a framing error
+that is the difference between the cycles in which the header and the
+beat that shows the error leave the input buffer. It is zero when the
+header itself broke a rule or carried ``tlast``. The other performance
+registers read zero after such a job. A job in which every pivot was
+invalid runs no pass, so ``PERF_UPDATE``, ``PERF_PASS`` and
 ``PERF_PASSES`` read zero after it.
 
 Memory BIST
@@ -506,15 +524,19 @@ Where requests meet
        in reset
      - Ends with ``PSLVERR`` high, without wait states, and reads zero.
        The APB side sees the core reset through a two-stage synchronizer,
-       so about two ``apb_clk`` cycles late at both ends. An access that
-       starts near either edge may still take the handshake and end with
-       ``PSLVERR`` after its wait states, or may still end with
-       ``PSLVERR`` at once just after the reset.
+       two or three ``apb_clk`` edges late at both ends. An access whose
+       setup phase ends on the first or second ``apb_clk`` edge after
+       ``core_rst_n`` falls still takes the handshake. From the fourth
+       edge after the fall up to the second edge after the rise it ends
+       with ``PSLVERR`` at once, and from the fourth edge after the rise
+       it completes normally. On the third edge after either it may go
+       either way.
    * - Core reset asserted during an APB access to a core-domain register
      - If the core had not yet answered, the access ends with
-       ``PSLVERR`` high and reads zero, and a write may or may not have
-       taken effect. If it had answered, the access ends normally with
-       the data read before the reset.
+       ``PSLVERR`` high and reads zero. A write may have taken effect
+       before the reset, and never takes effect after it. If the core had
+       answered, the access ends normally with the data read before the
+       reset.
 
 Resets
 ------
@@ -536,10 +558,10 @@ register handshake in flight and every pipeline.
      - The open job and any BIST run are abandoned. ``s_axis_tready`` and
        ``m_axis_tvalid`` are low from the third ``core_clk`` edge after
        ``core_rst_n`` falls (two synchronizer stages and the register)
-       until the third edge after it rises. Core registers
-       return to zero. After the reset the parser expects a header, and
-       the prior stream has no open packet: a packet cut by the reset is
-       not continued.
+       until the third edge after it rises, at which ``s_axis_tready``
+       rises. Core registers return to zero. After the reset the parser
+       expects a header, and the prior stream has no open packet: a
+       packet cut by the reset is not continued.
      - APB-domain registers keep their values and ``irq_done`` does not
        rise. Accesses to core registers end with ``PSLVERR`` during the
        reset.

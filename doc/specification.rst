@@ -283,8 +283,9 @@ update array takes them into a vector FIFO of four words and a scalar
 FIFO of eight. A pass starts only when the vector FIFO holds at least two
 words and the scalar FIFO at least four, and from then on the FIFOs stay
 ahead of the lanes. The passes of a job run back to back, one every 1,248
-cycles (1,200 triangle words and 48 gradient words), so the 15 passes of
-a keyframe job take 15 x 1,248 + 32 = 18,752 cycles.
+cycles (1,200 triangle words and 48 gradient words). The update phase of
+a job of ``P`` passes takes ``1,248 P + 44`` cycles (18,764 for the
+keyframe job), and ``2,448 P + 44`` with two lanes.
 
 The read-to-write-back distance ``L`` of a Hessian word is counted from
 the edge at which its bank samples the read to the edge at which it
@@ -349,7 +350,7 @@ Job timing
 
 The phases do not overlap, so no single-port macro is shared by two
 units in one cycle. The table gives the performance registers read after
-the keyframe run of the testbench (``m = 15``, solver always ready).
+a keyframe job (``m = 15``, solver always ready).
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +364,11 @@ the keyframe run of the testbench (``m = 15``, solver always ready).
      - 1,625 beats, one extra cycle for each gradient beat, and the wait
        for the last load writes
    * - FACTOR
-     - 11,844
-     - one FMA, word jobs and the pivot chain (section "FACTOR schedule")
+     - 11,844 to 11,847
+     - one FMA, word jobs and the pivot chain (section "FACTOR
+       schedule"). Because the word jobs keep to a free-running
+       four-cycle frame, FACTOR takes up to three cycles more depending
+       on the cycle in which it starts
    * - UPDATE
      - 18,681
      - ``PERF_UPDATE``, from the first Hessian read to the last Hessian
@@ -373,7 +377,7 @@ the keyframe run of the testbench (``m = 15``, solver always ready).
        rule")
    * - UNLOAD
      - 1,255
-     - 1,225 beats, a one-cycle gap after each of the 24 gradient beats,
+     - 1,225 beats, a one-cycle gap before each of the 24 gradient beats,
        the read latency and the close of the status beat
 
 With the whole UPDATE phase that is about 33,500 cycles, or 37.2 us a
@@ -661,7 +665,8 @@ group runs it on the RTL under Verilator, twelve runs by name:
    * - ``keyframe``
      - one job with ``m = 15`` and the solver always ready, with 15 passes
        expected, ``pass_cycles`` against its bound, ``PERF_FACTOR``
-       against the 11,844 cycles of section "Job timing" and ``CONFIG``
+       against the low end of its range in section "Job timing" and
+       ``CONFIG``
    * - ``landmarks``
      - small jobs back to back, random gaps from the builder and random
        ready from the solver
