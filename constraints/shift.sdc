@@ -4,8 +4,23 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 # test pins
-# Shift mode holds the scan enable for the whole load and unload.
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+set scan_gates [get_cells -quiet {scan_in_gate_* scan_out_gate_*}]
+if {[llength $scan_gates] != 0 && [llength $scan_gates] != 34} {
+  error "marg SDC: [llength $scan_gates] chain-end gates, not 34"
+}
+puts "marg SDC: scan_en held at [llength $scan_flops] scan flops and [llength $scan_gates] chain-end gates"
+if {[llength $scan_flops] > 0} {
+  # Shift mode holds scan_en at 1 for the whole load and unload, on the scan
+  # flops and the chain-end gates but not at the port. Held at a clock gate's
+  # SE pin, it makes OpenSTA disable the gate's unconditional CLK to GCLK arc,
+  # and no rising edge reaches the flops behind the gate.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
+if {[llength $scan_gates] > 0} {
+  # The chain-end gates pass scan_in and scan_out while scan_en is held.
+  set_case_analysis 1 [get_pins -of_objects $scan_gates -filter "name == B"]
+}
 # Shift mode runs with test mode set, which blocks macro writes and chip enables.
 set_case_analysis 1 [get_ports test_mode]
 

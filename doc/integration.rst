@@ -127,7 +127,12 @@ There are 17 chains. Chains 0 to 15 are clocked by ``core_clk`` and chain
 ``scan_in[n]`` and ends at ``scan_out[n]``. Both ends are gated with
 ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low. The scan
 flip-flops (SDFH) invert from scan input to output, so the data at
-``scan_out[n]`` is inverted once per flip-flop in the chain. The chains are
+``scan_out[n]`` is inverted once per flip-flop in the chain. A parent
+that times shift flat must hold ``scan_en`` as ``marg_shift.sdc`` does.
+Held at 1 on a clock gate's ``SE`` pin, it makes OpenSTA disable the
+gate's unconditional ``CLK`` to ``GCLK`` arc, so no rising edge reaches
+the flops behind the gate and the scan ports of 10 of the 17 chains are
+timed in no mode. The chains are
 stitched by placement after global placement. Their order and lengths are
 written beside the routed database (``scan_chains.txt``). Before
 stitching, in the RTL and the synthesized netlist, ``scan_out`` is tied
@@ -263,18 +268,14 @@ into ``build/views``. None is kept in the repository.
        corner's delays would break (``make views-test`` shows each of these
        failing on a bad input)
    * - ``marg_slow_shift.lib``, ``marg_fast_shift.lib``
-     - timing models of scan, written and checked in the same way from the
-       shift constraints, with every scan input and output required to
-       have an arc. OpenSTA passes no rising clock edge through a clock
-       gate whose test enable is held at 1, so with the shift mode's
-       ``scan_en`` held at 1 the flops behind clock gates lose their clock
-       and 10 of the 17 chains had no arc. These views are therefore
-       written with ``scan_en`` free: they hold the shift and the capture
-       paths, at the shift mode's 10 ns clocks, and ``scan_en`` has arcs
-       of its own
+     - timing models of scan shift, written and checked in the same way
+       from the shift constraints, with every scan input and output
+       required to have an arc
    * - ``marg_func.sdc``, ``marg_shift.sdc``
      - each mode's constraints as its slow view read them, without
-       drivers, ``scan_en`` held at 1 in shift
+       drivers. In shift, ``scan_en`` is held at 1 on the ``SE`` pin of
+       every scan flip-flop and on the chain-end gates, pin by pin, and
+       not at the port
    * - ``marg.v``, ``marg.spef``
      - final netlist and its extracted parasitics
 

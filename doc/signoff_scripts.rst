@@ -54,6 +54,11 @@ tool stops. Each has been seen to fail on a bad input kept in
      - drop map per rail and the ten worst hot spots
      - 2.4% of 0.7 V
      - signoff's ``ir`` folder
+   * - ``shift_paths.tcl``
+     - scan ports and ``SI`` pins without a timed setup or hold path in
+       shift mode
+     - none
+     - database or netlist, an SDC
 
 The 1.6% and 2.4% limits apply at the power-virus workload's own power.
 Static drop is linear in current, so they are the 2% and 3% limits at 1.25
@@ -169,13 +174,10 @@ the insertion delay is their range.
 for comparison only, since they cover register pairs and not every sink.
 Each mode and corner is one run, and ``make own-clock-skew`` runs all four.
 
-Two details need care. OpenSTA passes no rising edge through a clock gate
-whose test enable is held at 1, which shift mode does on ``scan_en``, so
-the script removes that case analysis before reading arrivals. The value
-does not move any clock edge. In shift mode ``test_mode`` holds every
-macro's clock gate shut, so macro clock pins without an arrival are
-listed and left out there. Anywhere else a sink without an arrival fails,
-as does a clock net that the SPEF does not annotate.
+In shift mode ``test_mode`` holds every macro's clock gate shut, so macro
+clock pins without an arrival are listed and left out there. Anywhere
+else a sink without an arrival fails, as does a clock net that the SPEF
+does not annotate.
 
 ``clock_slew.py`` first reads the mode's SDC and the constraint files it
 sources. If none sets ``set_max_transition -clock_path``, it says so and
@@ -203,6 +205,25 @@ block of 3 x 3 pixels coloured by its worst pin, on one scale from 0
 (``VDD_drop_1.25.png``), the same for VSS, and ``hot_spots.txt`` with the
 ten worst points per rail at least 5 um apart (x, y, instance, % at both
 powers). The hot spots are boxed in black on the maps.
+
+Shift-mode paths
+----------------
+
+``shift_paths.tcl`` reads the slow corner's Liberty, a database (or a
+netlist under ``sta``) and one SDC, and asks for the setup and the hold
+slack of every ``scan_in`` and ``scan_out`` port and of the ``SI`` pin of
+every scan flip-flop. An infinite slack means that no timed path starts or
+ends there, and the script fails on the first such object, as it does when
+the design has no scan ports or flops. ``check_setup`` does not catch the
+fault that this check was written for: with ``scan_en`` held at 1 on a
+clock gate's ``SE`` pin, OpenSTA disables the gate's unconditional
+``CLK`` to ``GCLK`` arc, so no rising edge reaches the flops behind the
+gate, and a gated first flop fed from a port is not listed as
+unconstrained. CI runs the script on the placed block with
+``constraints/shift.sdc`` and with ``tests/cases/shift_port_case.sdc``
+(``scan_en`` held at the port), which must fail, and first on
+``tests/cases/shift_gate``, one ``ICGx8DC`` ahead of two ``SDFHx1``, with
+the constant on the flops' pins (pass) and at the port (fail).
 
 DRC windows
 -----------
@@ -375,6 +396,10 @@ lists them.
    * - ``own-bad-ir-maps``
      - the same files, with one logic cell at 2.6% drop
      - rail over 2.4%
+   * - ``own-bad-shift-paths``
+     - the final database with ``tests/cases/shift_port_case.sdc``, the
+       shift constraints with ``scan_en`` held at the port
+     - checks without a timed path
 
 Status
 ------

@@ -406,7 +406,10 @@ Clocks, resets and modes
 Uncertainty is 33 ps for setup and 8 ps for hold in both modes, with 5%
 on-chip variation on cells and nets and 10% on the macros, whose timing
 view is typical only. The modes are ``func`` and ``shift``. In ``shift``
-``scan_en`` and ``test_mode`` are 1 by case analysis.
+``test_mode`` is 1 by case analysis, and so is ``scan_en`` at the scan
+flip-flops and the chain-end gates. The clock gates' ``SE`` pins are left
+out, because OpenSTA would pass no rising edge through a gate whose test
+enable is held.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,22 @@ build=$MARG_FLOW_BUILD
 cd "$root"
 
 started=$(date +%s)
+# The shift path check on one clock gate ahead of two scan flops: with
+# scan_en held at the port no rising edge passes the gate.
+gate_case=tests/cases/shift_gate
+gate_libs=""
+for group in SEQ_LVT_SS_nldm_220123.lib AO_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz; do
+  gate_libs="$gate_libs $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$group"
+done
+gate_check() {
+  MARG_CHECK_LIBS=$gate_libs MARG_CHECK_NETLIST=$gate_case/shift_gate.v MARG_CHECK_TOP=shift_gate \
+    MARG_SDC=$gate_case/$1.sdc MARG_SCAN_IN=si MARG_SCAN_OUT=so sta -no_splash -exit scripts/shift_paths.tcl 2>&1
+}
+gate_check pin_case | grep '^shift paths: PASS' ||
+  { echo "ci: FAIL the shift path check rejects the gate case with scan_en held on the flops"; exit 1; }
+{ gate_check port_case || true; } | grep '^shift paths: FAIL .* no timed path' | cut -c1-160 ||
+  { echo "ci: FAIL the shift path check passes the gate case with scan_en held at the port"; exit 1; }
+
 rm -rf "$build"
 mkdir -p "$build"
 flow/stage.sh synth
@@ -82,6 +98,27 @@ for net in VDD VSS; do
     fi
   fi
 done
+
+# shift-mode timing of every scan port and SI pin, and the check's bad case
+# with scan_en held at the port
+shift_paths() {
+  MARG_CHECK_LIBS=$(orfs_var SLOW_LIB_FILES) MARG_CHECK_DB=$placed MARG_ROOT=$root MARG_SDC=$root/$1 \
+    openroad -no_init -threads 8 -exit scripts/shift_paths.tcl > "$reports/$2.log" 2>&1
+}
+if shift_paths constraints/shift.sdc shift_paths; then
+  grep '^shift paths:' "$reports/shift_paths.log"
+  echo "ci: ok   every scan port and SI pin is timed in shift mode"
+else
+  tail -5 "$reports/shift_paths.log"; echo "ci: FAIL a scan port or SI pin has no timed path in shift mode"; failed=1
+fi
+if shift_paths tests/cases/shift_port_case.sdc shift_paths_bad; then
+  echo "ci: FAIL the shift path check passed with scan_en held at the port"; failed=1
+elif grep -q '^shift paths: FAIL .* no timed path' "$reports/shift_paths_bad.log"; then
+  grep '^shift paths: FAIL' "$reports/shift_paths_bad.log" | cut -c1-160
+  echo "ci: ok   the shift path check rejects scan_en held at the port"
+else
+  tail -5 "$reports/shift_paths_bad.log"; echo "ci: FAIL the shift path check stopped on its bad case"; failed=1
+fi
 
 # early sign-off on the placed database
 if ! signoff run signoff/marg.toml --early "$placed" --out build/signoff-early; then

@@ -61,10 +61,7 @@ for view in $selected; do
           log=$views/logs/lib_$corner$suffix.log
           raw=$views/logs/${name}_raw.lib
           rm -f "$raw" "$views/$name.lib"
-          free=0
-          [ "$mode" = shift ] && free=1
           MARG_ROOT=$root PLATFORM_DIR=$FLOW_HOME/platforms/asap7 MARG_VIEWS_NAME=$name MARG_VIEWS_LIBS=$libs \
-            MARG_VIEWS_FREE_SCAN_EN=$free \
             MARG_VIEWS_ODB=$odb MARG_VIEWS_SDC=$constraints/$mode.sdc MARG_VIEWS_SPEF=$spef MARG_VIEWS_OUT=$views \
             MARG_VIEWS_WORK=$views/logs \
             openroad -no_init -threads 4 -exit "$root/flow/views.tcl" > "$log" 2>&1 ||

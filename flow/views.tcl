@@ -58,16 +58,6 @@ if {[regexp -line {^\s*set_driving_cell.*$} $text driver]} {
   error "views: a driving cell is still set after reading the SDC: $driver"
 }
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, as scan shift holds scan_en, so every flop behind a gate would
-# lose its clock and its scan paths. For the shift view the scan enable is
-# left free: the view then holds shift and capture paths, at the shift
-# mode's clocks. The constraints written above keep the case analysis.
-if {[info exists ::env(MARG_VIEWS_FREE_SCAN_EN)] && $::env(MARG_VIEWS_FREE_SCAN_EN)} {
-  unset_case_analysis [get_ports scan_en]
-  puts "views: case analysis taken off scan_en"
-}
-
 # parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(MARG_VIEWS_SPEF)] && $::env(MARG_VIEWS_SPEF) ne ""} {

@@ -74,11 +74,6 @@ def open_session(database, spef, sdc, corner):
         if not status.startswith("0 "):
             raise CheckError(f"{command} failed: {status[2:].strip()}")
 
-    # OpenSTA passes no rising edge through an ICG whose test enable is held
-    # at 1, which shift mode does on scan_en. The value moves no clock edge,
-    # so the case analysis is taken off for the clock arrivals.
-    if design.evalTclString("get_property [get_ports scan_en] direction").strip() == "input":
-        design.evalTclString("unset_case_analysis [get_ports scan_en]")
     timing = Timing(design)
     _session.append(timing)
     return design, timing

@@ -20,14 +20,14 @@ OWN_OPENROAD = openroad -threads 4 -python -exit
 
 .PHONY: own-signoff ownchecks-bad own-ir-solve \
   own-scan-flush own-xcheck own-xcheck-netlist own-utilization own-slvt-share own-clock-skew own-clock-slew \
-  own-ir-clock-cells own-ir-maps \
+  own-ir-clock-cells own-ir-maps own-shift-paths \
   own-bad-scan-cut own-bad-scan-swap own-bad-xcheck own-bad-utilization own-bad-slvt-share own-bad-clock-skew \
-  own-bad-clock-slew own-bad-ir-clock-cells own-bad-ir-maps
+  own-bad-clock-slew own-bad-ir-clock-cells own-bad-ir-maps own-bad-shift-paths
 
 OWN_CHECKS = own-scan-flush own-xcheck own-xcheck-netlist own-utilization own-slvt-share own-clock-skew \
-  own-clock-slew own-ir-clock-cells own-ir-maps
+  own-clock-slew own-ir-clock-cells own-ir-maps own-shift-paths
 OWN_BAD_CHECKS = own-bad-scan-cut own-bad-scan-swap own-bad-xcheck own-bad-utilization own-bad-slvt-share \
-  own-bad-clock-skew own-bad-clock-slew own-bad-ir-clock-cells own-bad-ir-maps
+  own-bad-clock-skew own-bad-clock-slew own-bad-ir-clock-cells own-bad-ir-maps own-bad-shift-paths
 
 # Run every target of a list, then print one line per target and fail if any failed.
 define run_all
@@ -87,6 +87,13 @@ own-clock-slew:
 	  $(OWN_OPENROAD) scripts/clock_slew.py --db $(OWN_DB) --spef $(OWN_SPEF) --mode $$mode --corner $$corner \
 	    --out $(OWN_BUILD)/clock || status=1; \
 	done; done; exit $$status
+
+# every scan port and SI pin timed in shift mode, at the slow corner
+OWN_SLOW_LIBS = $$(make --no-print-directory -s -C "$(FLOW_HOME)" DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+own-shift-paths:
+	MARG_CHECK_LIBS="$(OWN_SLOW_LIBS)" MARG_CHECK_DB=$(OWN_DB) MARG_ROOT=$(CURDIR) MARG_SDC=$(CURDIR)/constraints/shift.sdc \
+	  openroad -no_init -threads 4 -exit scripts/shift_paths.tcl
 
 # Signoff's own static IR solve, when no full run has left its ir folder.
 own-ir-solve:
@@ -156,3 +163,7 @@ own-bad-ir-clock-cells: $(OWN_BAD)/ir_hot/VDD.voltage.csv
 
 own-bad-ir-maps: $(OWN_BAD)/ir_hot/VDD.voltage.csv
 	$(call expect_failure,$@,$(OWN_PYTHON) scripts/ir_maps.py --ir $(OWN_BAD)/ir_hot --out $(OWN_BAD)/ir_maps,a rail is over 2.4%)
+
+own-bad-shift-paths:
+	$(call expect_failure,$@,MARG_CHECK_LIBS="$(OWN_SLOW_LIBS)" MARG_CHECK_DB=$(OWN_DB) MARG_ROOT=$(CURDIR) \
+	  MARG_SDC=$(CURDIR)/tests/cases/shift_port_case.sdc openroad -no_init -threads 4 -exit scripts/shift_paths.tcl,have no timed path)
