@@ -270,7 +270,8 @@ into ``build/views``. None is kept in the repository.
    * - ``marg_slow_shift.lib``, ``marg_fast_shift.lib``
      - timing models of scan shift, written and checked in the same way
        from the shift constraints, with every scan input and output
-       required to have an arc
+       required to have an arc. ``scan_en`` has setup and hold arcs of
+       its own, from the clock gates' ``SE`` pins
    * - ``marg_func.sdc``, ``marg_shift.sdc``
      - each mode's constraints as its slow view read them, without
        drivers. In shift, ``scan_en`` is held at 1 on the ``SE`` pin of
