@@ -7,12 +7,12 @@ marg,cell_area_um2,10735.3
 marg,core_area_um2,40253.8
 marg,die_area_um2,41132.8
 marg,excepted_endpoints,208
-marg,exceptions,10
+marg,exceptions,11
 marg,hold_slack_ns,0.003226
 marg,max_delays_ns,1
 marg,period_ns,1.111
 marg,power_mw,57.669
 marg,setup_slack_ns,0.022389
 marg,synth_cells,76048
-marg,timed_endpoints,43771
+marg,timed_endpoints,44090
 marg,wire_length_um,559470
