@@ -284,12 +284,13 @@ The views come from the layout of flow 17, which ``make signoff`` built
 from a clean checkout of commit ba273ef and which passed the whole
 sign-off (sign-offs 14 to 16). The Liberty views and the LEF were written
 again from that layout with the finishing step above
-(``runs/flow_17_views.rst``). Flows 18 to 21, ``make signoff`` on clean
+(``runs/flow_17_views.rst``). Flows 18 to 22, ``make signoff`` on clean
 checkouts of later commits, built the same layout and wrote every view
 again, and the checks of the views passed each time. The LEF leaves the
-keep-out open since commit 33f98d2 (``runs/flow_20_lock_applied.rst``),
-and flow 21, at commit 4adf342, is the latest build of every view with
-it (``runs/flow_21_rebuild.rst``).
+keep-out open since commit 33f98d2 (``runs/flow_20_lock_applied.rst``).
+Flow 22, ``make signoff`` at commit b1eb771, is the latest build of every
+view and the first whose shift views and ``marg_shift.sdc`` come from the
+shift constraints as they stand (``runs/flow_22_shift_timing.rst``).
 
 The scan ports have no arcs in the functional views, since that mode holds
 ``test_mode`` and ``scan_en`` at 0, and a parent that times scan uses the

@@ -4,7 +4,8 @@ Alshain-MARG own sign-off scripts
 The ``signoff`` command judges function, timing, layout and the decks, but
 a few of our targets lie outside it: the scan chains, unknown values after
 reset, utilization over the core less the keep-out, the SLVT share, skew
-across every core_clk sink, and the supply drop at the clock cells. Each is
+across every core_clk sink, the supply drop at the clock cells, and a
+timed shift path at every scan port and scan flip-flop. Each is
 measured by a short script in ``scripts/`` on the routed database, and
 ``make own-signoff`` runs them all. The design is signed off only when
 these pass as well as ``signoff``.
@@ -404,11 +405,12 @@ lists them.
 Status
 ------
 
-All nine checks of ``make own-signoff`` passed on flow 17's routed
+The nine checks before ``shift_paths.tcl`` passed on flow 17's routed
 database, in the ``make signoff`` run of that flow (commit ba273ef), and
-again with the same figures on flow 18 (commit 31ff5e8, on a replaced
-machine) and flow 19 (commit 4d90e0d). The shift cycle count below was
-read from flow 19's scan flush testbench:
+again with the same figures on flows 18 to 21. All ten passed with the
+same figures on flow 22's database (the same layout), in ``make signoff``
+at commit b1eb771. The shift cycle count below was read from flow 19's
+scan flush testbench:
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +451,11 @@ read from flow 19's scan flush testbench:
    * - ``ir_maps.py``
      - sign-off's voltage files
      - VDD 0.624%, VSS 0.746% at 1.0 times power
+     - pass
+   * - ``shift_paths.tcl``
+     - final database, ``shift.sdc``, flow 22
+     - 17 scan inputs, 17 scan outputs and 10,442 ``SI`` pins, none
+       untimed
      - pass
 
 ``drc_windows.py`` is not part of ``make own-signoff``. Its result on flow

@@ -218,6 +218,17 @@ standard cell area at the stage reached, macros excluded.
      - 0
      - 0 (router; the kit's deck on the whole die, stock markers only)
      - 10,735
+   * - :doc:`flow_22_shift_timing`
+     - the same as flow 17
+     - flow 17's layout again, stages at commit 6a2ea1b and ``make
+       signoff`` at commit b1eb771, with shift mode timed at every scan
+       flip-flop
+     - +22.4 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF, both modes)
+     - 0
+     - 0 (router; the kit's deck on the whole die, stock markers only)
+     - 10,735
 
 The areas of flows 09b, 10 and 11 are sign-off's cell area of sign-offs
 02 to 04. Their reports were not kept, and sign-off 02's figure
@@ -270,6 +281,9 @@ Sign-off runs are described as follows.
    * - 21 (SIGNOFF PASS, inside ``make signoff`` at commit 4adf342)
      - flow 21
      - :doc:`flow_21_rebuild`
+   * - 22 (SIGNOFF PASS, inside ``make signoff`` at commit b1eb771, the first to time every scan flip-flop in shift mode); before it the timing group alone wrote ``runs/signoff.csv`` again
+     - flow 22
+     - :doc:`flow_22_shift_timing`
 
 Other records:
 

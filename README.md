@@ -13,16 +13,17 @@ checkout builds the RTL to GDS at the freeze outline and runs the
 `signoff` command and the project's own scripts. It passed in flow 17
 (commit ba273ef), flow 18 (commit 31ff5e8, on a replaced machine), flow
 19 (commit 4d90e0d, with the kit's deck on the whole die), flow 20 (commit
-32f6d2b, with the lock check applied) and flow 21 (commit 4adf342, on a
-replaced machine). Flows 18 to 21 built flow 17's layout again, with the
-same picture and figures, and the GDS of flows 19 to 21 equals flow 18's
-but for its record dates. The figures below come
-from flow 17 and its sign-offs unless the table says otherwise. What
+32f6d2b, with the lock check applied), flow 21 (commit 4adf342, on a
+replaced machine) and flow 22 (commit b1eb771, with shift mode timed at
+every scan flip-flop). Flows 18 to 22 built flow 17's layout again, with
+the same picture and figures, and the GDS of flows 19 to 22 equals flow
+18's but for its record dates. The figures below come from flow 17 and
+its sign-offs unless the table says otherwise. What
 sign-off left unchecked is listed under Status.
 
 ![Routed layout](runs/flow_17_routed.png)
 
-The picture is the routed GDS of flow 17 (flows 18 to 21 gave the same
+The picture is the routed GDS of flow 17 (flows 18 to 22 gave the same
 file), on M2 to M7: the five HB banks along the north edge, the keep-out
 in the northeast corner with the DB pair below it, and GR upright under
 HB3 and HB4. The drop maps of both rails at 1.25 times the power-virus
@@ -60,6 +61,9 @@ passing (`runs/flow_20_lock_applied.rst`). Sign-off 21 (flow 21) passed
 with the 17 recorded figures and the slack, power and mutant figures
 below, and the seeded mutant draws and `make bench-lanes2` gave the
 figures below again at commit 4adf342 (`runs/flow_21_rebuild.rst`).
+Sign-off 22 (flow 22) is the first to time every scan flip-flop in shift
+mode, and the shift figures below come from it
+(`runs/flow_22_shift_timing.rst`).
 Earlier layouts are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run | Status |
@@ -71,18 +75,19 @@ Earlier layouts are listed in `runs/index.rst`.
 | Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, sign-off 15 and CI | met |
 | Bench on the final netlist, BIST from APB included | every run passes | 24 of 24 (twelve runs on both netlists, three random starts and all ones) | sign-off gatesim, sign-off 15 | met |
 | Final netlist against the RTL | proved | proved, with no compare point left to random cycles | sign-off rtl and equiv, sign-off 15 | met |
-| Setup, `func` and `shift`, extracted | no negative slack | func +22.4 ps SS, +167.2 TT, +232.4 FF; shift +609.7 SS | sign-off slack, sign-off 15 | met |
-| Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes | sign-off slack, sign-off 15 | met |
+| Setup, `func` and `shift`, extracted | no negative slack | func +22.4 ps SS, +167.2 TT, +232.4 FF; shift +609.7 SS, +703.5 TT, +755.6 FF | sign-off slack, sign-offs 15 and 22 | met |
+| Hold, `func` and `shift`, extracted | no negative slack | +34.6 ps SS, +18.0 TT, +3.2 FF, the same in both modes; scan inputs +58.8 ps SS, +20.6 FF | sign-off slack, sign-offs 15 and 22; scan inputs from flow 22's SPEF in a session of our own | met |
+| Every scan port and scan flip-flop timed in shift | no untimed setup or hold check | 17 scan inputs, 17 scan outputs, 10,442 `SI` pins, none untimed | `scripts/shift_paths.tcl`, flow 22 and CI | met |
 | Slew and capacitance | Liberty's limits | met, worst 310 ps at SS; capacitance worst 15.22 fF against 23.04 | sign-off electrical, sign-off 15 | met |
 | Port buffers | every port | met | sign-off electrical, sign-off 15 | met |
 | Routing | no violation | 0 router violations, opens or shorts over the die | sign-off routing, sign-off 15 | met |
 | DRC, sign-off's windows | no class beyond a stock block's | markers of stock rules only, in the 87 of 432 windows that sign-off samples | sign-off drc, sign-off 15 | met |
-| DRC, whole die | no class beyond a stock block's | markers of the same 18 stock rules only, with the deck's latch-up rule replaced by a stricter tap distance check (no transistor without a tap within 30 um) | `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and in flows 19 to 21 | met, but the deck's own latch-up rule did not finish |
+| DRC, whole die | no class beyond a stock block's | markers of the same 18 stock rules only, with the deck's latch-up rule replaced by a stricter tap distance check (no transistor without a tap within 30 um) | `make drc-whole-die` on flow 18 (`runs/flow_18_drc_whole_die.rst`) and in flows 19 to 22 | met, but the deck's own latch-up rule did not finish |
 | LVS and grid | every pin on its net | met | sign-off lvs, grid, macros, sign-off 15 | met |
 | Static IR drop per rail | 3% at 1.25 x (2.4% at 1.0 x) | VDD 0.62%, VSS 0.75% at 1.0 x | sign-off ir and `scripts/ir_maps.py`, sign-off 14 | met |
 | IR drop at clock buffers and gates | 2% at 1.25 x (1.6% at 1.0 x) | VDD 0.62%, VSS 0.69% at 1.0 x | `scripts/ir_clock_cells.py`, sign-off 14 | met |
 | Power, power-virus workload | reported | 57.7 mW at TT over the update passes (clock 9.9 mW, macros 23.3 mW) | sign-off power, sign-off 15 | reported |
-| Skew within core_clk | 80 ps over every sink | 74.4 ps at SS in func, 56.1 at FF; 71.4 ps at SS in shift | `scripts/clock_skew.py`, flow 17 | met |
+| Skew within core_clk | 80 ps over every sink | 74.4 ps at SS in func, 56.1 at FF; 71.4 ps at SS in shift | `scripts/clock_skew.py`, flows 17 and 22 | met |
 | SLVT share of cells | at most 28% | 4.06% | `scripts/slvt_share.py`, flow 17 | met |
 | Utilization at RTL freeze | 52% | 53.09% (own script, with the tree's gate copies and hold cells) | `scripts/utilization.py`, flow 17 | met |
 | Scan flush through every chain | every chain shifts | 17 of 17 chains, 10,442 flops | `scripts/scan_flush.py`, flow 17 | met |
@@ -116,7 +121,7 @@ other parts one after another, took 1,458 s.
 | `bench-signoff` | `signoff run signoff/marg.toml --only lock,design,bench,mutants,coverage` |
 | `bench-random` | the twelve bench runs from random register contents, three seeds |
 | `yosys-bench` | the twelve bench runs on the design as Yosys reads it |
-| `ci-place` | the flow through placement, its checks, `signoff run --early` and the floorplan and scan check with its bad case |
+| `ci-place` | the flow through placement, its checks, the shift path check (`scripts/shift_paths.tcl`) with its bad cases, `signoff run --early` and the floorplan and scan check with its bad case |
 
 Other targets:
 
@@ -161,13 +166,23 @@ Closed:
 - `make signoff` from a clean checkout in 2 h 14 min on eight cores (flow
   18) and 2 h 31 min (flow 17); with the whole-die DRC, 3 h 45 min
   (flow 19, with CI and other runs beside it), 3 h 32 min (flow 20) and
-  4 h 15 min (flow 21).
+  4 h 15 min (flow 21). Flow 22 ran the stages in 2 h 20 min and then
+  `make signoff` on them in 1 h 29 min.
 - SIGNOFF PASS on flow 17 (sign-offs 14 to 16), flow 18 (sign-offs 17
-  and 18), flow 19 (sign-off 19), flow 20 (sign-off 20) and flow 21
-  (sign-off 21), and before the RTL change on flows 14
+  and 18), flow 19 (sign-off 19), flow 20 (sign-off 20), flow 21
+  (sign-off 21) and flow 22 (sign-off 22), and before the RTL change on flows 14
   and 15 (sign-offs 09 to 12), with every own script passing. Setup, hold, slew, capacitance, port
   buffers, skew, both rails' drop and the drop at every clock cell are met
   as the table shows, and the rtl check proves every compare point.
+- Shift mode times every scan flip-flop, since commit 49f5196. `scan_en`
+  is held at 1 on the scan flip-flops and the chain-end gates but not at
+  the clock gates, where a constant made OpenSTA stop every rising edge
+  and left the scan ports of 10 of the 17 chains timed in no mode.
+  `scripts/shift_paths.tcl` fails on any scan port or `SI` pin without a
+  timed path, in CI and among the own scripts, and rejects the old
+  constraints (`tests/cases/shift_port_case.sdc`). Sign-off 22 met setup
+  and hold in both modes at every corner with it
+  (`runs/flow_22_shift_timing.rst`).
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
   others fails a unit test or is proved equivalent (*Alshain-MARG
@@ -178,7 +193,7 @@ Open:
 
 - Sign-off's drc group runs the kit's deck on a sample of 87 of the die's
   432 windows. `make drc-whole-die` runs the same deck on the whole die,
-  and on the layout of flows 18 to 21 it found markers of sign-off's 18
+  and on the layout of flows 18 to 22 it found markers of sign-off's 18
   stock rules only (`runs/flow_18_drc_whole_die.rst`). Three limits
   remain. First, the deck's latch-up rule (`ACTIVE.LUP.1`) did not finish
   on the whole die in deep or flat mode, so a stricter tap distance check
