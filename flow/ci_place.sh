@@ -99,19 +99,32 @@ for net in VDD VSS; do
   fi
 done
 
-# shift-mode timing of every scan port and SI pin, and the check's bad case
-# with scan_en held at the port
+# The shift path checks and the floorplan checks run beside the early
+# sign-off, each into its own log, and are judged after it.
 shift_paths() {
   MARG_CHECK_LIBS=$(orfs_var SLOW_LIB_FILES) MARG_CHECK_DB=$placed MARG_ROOT=$root MARG_SDC=$root/$1 \
-    openroad -no_init -threads 8 -exit scripts/shift_paths.tcl > "$reports/$2.log" 2>&1
+    openroad -no_init -threads 4 -exit scripts/shift_paths.tcl > "$reports/$2.log" 2>&1
 }
-if shift_paths constraints/shift.sdc shift_paths; then
+shift_paths constraints/shift.sdc shift_paths & shift_good=$!
+shift_paths tests/cases/shift_port_case.sdc shift_paths_bad & shift_bad=$!
+flow/floorplan_check.sh "$placed" > "$reports/floorplan_good.txt" 2>&1 & floorplan_good=$!
+MARG_CHECK_BASE=$placed flow/floorplan_check.sh --expect-failure tests/cases/floorplan_bad.tcl \
+  > "$reports/floorplan_bad.txt" 2>&1 & floorplan_bad=$!
+
+# early sign-off on the placed database
+if ! signoff run signoff/marg.toml --early "$placed" --out build/signoff-early; then
+  echo "ci: FAIL signoff --early"; failed=1
+fi
+
+# every scan port and SI pin timed in shift mode, and the check's bad case
+# with scan_en held at the port
+if wait $shift_good; then
   grep '^shift paths:' "$reports/shift_paths.log"
   echo "ci: ok   every scan port and SI pin is timed in shift mode"
 else
   tail -5 "$reports/shift_paths.log"; echo "ci: FAIL a scan port or SI pin has no timed path in shift mode"; failed=1
 fi
-if shift_paths tests/cases/shift_port_case.sdc shift_paths_bad; then
+if wait $shift_bad; then
   echo "ci: FAIL the shift path check passed with scan_en held at the port"; failed=1
 elif grep -q '^shift paths: FAIL .* no timed path' "$reports/shift_paths_bad.log"; then
   grep '^shift paths: FAIL' "$reports/shift_paths_bad.log" | cut -c1-160
@@ -120,14 +133,11 @@ else
   tail -5 "$reports/shift_paths_bad.log"; echo "ci: FAIL the shift path check stopped on its bad case"; failed=1
 fi
 
-# early sign-off on the placed database
-if ! signoff run signoff/marg.toml --early "$placed" --out build/signoff-early; then
-  echo "ci: FAIL signoff --early"; failed=1
-fi
-
 # floorplan and scan targets, and the check's own bad case
-flow/floorplan_check.sh "$placed" || failed=1
-MARG_CHECK_BASE=$placed flow/floorplan_check.sh --expect-failure tests/cases/floorplan_bad.tcl || failed=1
+wait $floorplan_good || failed=1
+cat "$reports/floorplan_good.txt"
+wait $floorplan_bad || failed=1
+cat "$reports/floorplan_bad.txt"
 
 echo "ci: physical checks took $(( ($(date +%s) - started) / 60 )) min in all"
 exit $failed
