@@ -48,7 +48,9 @@ counted once for setup and once for hold)::
 CI runs both, and the one-gate case of ``tests/cases/shift_gate`` with the
 constant on the flops (pass) and at the port (fail). The CI pre-test of
 commit 49f5196 (``.ci/run`` in a clean clone with an empty home folder, on
-cores 8 to 14 beside the flow) passed in 21 minutes.
+cores 8 to 14 beside the flow) passed in 21 minutes. Commit f986008 runs
+the shift path checks and the floorplan checks beside the early sign-off,
+and its pre-test, with nothing else on the machine, passed in 1,240 s.
 
 No flow stage reads ``shift.sdc`` (the flow's repairs use
 ``constraints/flow.sdc``, which leaves ``scan_en`` free), so commit

@@ -107,9 +107,9 @@ Earlier layouts are listed in `runs/index.rst`.
 
 The test command is `.ci/run`. It installs what the checks use and runs
 `make ci`, which runs `ci-place` beside the other parts, and those three
-at a time. A run of `.ci/run` on commit 8607d4a, on seven cores with an
-empty home folder, took 1,074 s; the CI run of commit 32f6d2b, with the
-other parts one after another, took 1,458 s.
+at a time. A run of `.ci/run` on commit f986008, on seven cores with an
+empty home folder, took 1,240 s, 15 minutes of it in the flow through
+placement.
 
 | Part of `make ci` | What it checks |
 |---|---|
@@ -174,14 +174,13 @@ Closed:
   and 15 (sign-offs 09 to 12), with every own script passing. Setup, hold, slew, capacitance, port
   buffers, skew, both rails' drop and the drop at every clock cell are met
   as the table shows, and the rtl check proves every compare point.
-- Shift mode times every scan flip-flop, since commit 49f5196. `scan_en`
-  is held at 1 on the scan flip-flops and the chain-end gates but not at
-  the clock gates, where a constant made OpenSTA stop every rising edge
-  and left the scan ports of 10 of the 17 chains timed in no mode.
+- Shift mode times every scan flip-flop. `scan_en` is held at 1 on the
+  scan flip-flops and the chain-end gates but not at the clock gates,
+  since a constant there makes OpenSTA stop every rising edge.
   `scripts/shift_paths.tcl` fails on any scan port or `SI` pin without a
-  timed path, in CI and among the own scripts, and rejects the old
-  constraints (`tests/cases/shift_port_case.sdc`). Sign-off 22 met setup
-  and hold in both modes at every corner with it
+  timed path, in CI and among the own scripts, and it fails on constraints
+  that hold `scan_en` at the port (`tests/cases/shift_port_case.sdc`).
+  Sign-off 22 met setup and hold in both modes at every corner
   (`runs/flow_22_shift_timing.rst`).
 - Mutants in four draws (the default and `--seed 2` to `4`): the testbench
   catches every survivor that can show at the ports, and each of the
